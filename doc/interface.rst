@@ -196,17 +196,17 @@ Registers are 32 bits wide and are reached over the register ring (node id 0x0A)
      - ``CAPTURE_STATUS``
      - RO
      - 0
-     - bit 0 accepted, bit 1 rejected on an edge lag, bit 2 rejected flat, bit 3 aborted by fb reset, bit 4 arm ignored while busy, bit 5 servo update lost to a ring write; bits 0 to 3 clear at the next arm, bits 4 and 5 on read
+     - bit 0 accepted, bit 1 rejected on an edge lag, bit 2 rejected flat (the normalized correlation four lags from the peak is at least 15/16 of the peak, or the peak's rho^2 is below 1/2), bit 3 aborted by an fb reset or by a feedback sample missing for 1.5 ticks, bit 4 arm ignored while busy, bit 5 servo update lost to a ring write; bits 0 to 3 clear at the next arm, bits 4 and 5 on read
    * - 0x0C
      - ``CAPTURE_DELAY``
      - RO
      - 0
-     - measured loop delay tau of the last accepted capture, signed, 2^-32 s
+     - measured loop delay tau of the last accepted capture, 2^-32 s, modulo 2^32
    * - 0x0D
      - ``CAPTURE_ERROR``
      - RO
      - 0
-     - error e of the last accepted capture, signed, 2^-32 s
+     - error e of the last accepted capture, saturated to 32 bits, signed, 2^-32 s
    * - 0x0E
      - ``CAPTURE_LAG``
      - RO

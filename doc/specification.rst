@@ -83,7 +83,7 @@ Each clock domain has its own active-low reset pin (``core_rst_n``, ``fb_rst_n``
 
 The minimum lengths cover the reset's own synchronizer and those of every domain that it clears. A reset shorter than its minimum length leaves the design in an unspecified state. The first access after a reset ends is accepted at the first cycle in which the port's logic is out of reset: ``frame_ready`` rises on the third core_clk edge after ``core_rst_n`` rises, and the ring node serves a packet whose command byte arrives on or after the fourth ring_clk edge after both resets have ended.
 
-There are two modes. In ``func`` the design runs as described here. In ``shift`` every clock pin runs at 40 ns with ``scan_en`` and ``test_mode`` high, and the eight scan chains shift. ``test_mode`` bypasses the reset synchronizers, so the resets act directly, and forces the clock gates open. The design has full scan: every flip-flop except the lane output flip-flops is on a chain (:doc:`implementation` gives the chains).
+There are two modes. In ``func`` the design runs as described here. In ``shift`` every clock pin runs at 40 ns with ``scan_en`` and ``test_mode`` high, and the eight scan chains shift. ``test_mode`` bypasses the reset synchronizers, so the resets act directly, and forces the clock gates open. The design has full scan: every flip-flop is on one of the eight chains (:doc:`implementation` gives them).
 
 Time base
 ---------
@@ -92,18 +92,18 @@ The time of day (ToD) is 64 bits, seconds in bits 63 to 32 and the fraction of a
 
 The ``pps_in`` pin is synchronized by two flip-flops and its rising edge detected by a third. The ToD is loaded in the cycle after the edge is detected, which is ``PPS_LATENCY = 3`` core cycles after the first flip-flop samples the pin high. The phase error of an edge is::
 
-    frac  = acc[55:24] as a signed 32-bit value        (at the load cycle, before the load)
-    e     = frac - ((PPS_LATENCY * inc) >> 24)
+    frac  = acc[55:24] as a signed 32-bit value
+    e     = frac - ((PPS_LATENCY * inc) >> 24)        (33 bits, compared exactly)
 
-An edge is handled as follows, in this order.
+Here ``acc`` is the value that the load replaces, the value that the accumulator would hold without the load in the first cycle that holds the loaded value. An edge at the exact second of a correct ToD then gives e = 0. An edge is handled as follows, in this order.
 
 1. If the time is not valid and a GPS second is pending (``GPS_SECOND`` was written since the last acquisition), the edge acquires: ``acc = {GPS_SECOND, 32'd0, 24'd0} + PPS_LATENCY * inc``, the time becomes valid, and the pending flag clears. ``inc`` is unchanged. Without a pending second the edge is ignored.
 2. If the time is valid and ``|e| <= PPS_WINDOW``, the edge is accepted: ``acc = {S, 32'd0, 24'd0} + PPS_LATENCY * inc``, where S is the whole second nearest the ToD (``acc[87:56] + acc[55]``), and ``inc = inc - clamp(e >>> 2, -65536, 65535)``. The accept count increases.
-3. Otherwise the edge is rejected and counted. If its ``frac`` lies within ``PPS_WINDOW`` of the previous rejected edge's, the consecutive-reject count increases, else it restarts at 1. When it reaches ``PPS_REACQUIRE`` (reset value 3), the edge re-acquires as in step 2 without changing ``inc``, and the count clears. An accepted edge also clears it.
+3. Otherwise the edge is rejected and counted. Two rejected edges are consistent when ``frac - frac_prev``, taken modulo 2^32 as a signed value, lies within ``PPS_WINDOW``. A consistent edge increases the consecutive-reject count, and any other rejected edge restarts it at 1. When it reaches ``PPS_REACQUIRE`` (reset value 3), the edge re-acquires as in step 2 without changing ``inc``, and the count clears. A re-acquiring edge uses ``GPS_SECOND`` as S if a second is pending, and clears the pending flag. It counts as rejected. An accepted edge also clears the count, and an acquiring edge counts as neither accepted nor rejected.
 
-A missing edge changes nothing, and the ToD runs on at the last increment. Software can also set the time without 1PPS: a write to ``TOD_FRACTION`` loads ``acc = {TOD_SECONDS written, fraction, 24'd0}`` and makes the time valid, which is how the site controller sets time from another source and how the testbench starts near a second boundary. Writing ``GPS_SECOND`` while the time is valid only stores the value, which the next re-acquisition uses as S in place of the nearest second. Until the time is valid every frame is dropped and counted.
+A missing edge changes nothing, and the ToD runs on at the last increment. Software can also set the time without 1PPS: a write to ``TOD_FRACTION`` loads ``acc = {TOD_SECONDS written, fraction, 24'd0}`` and makes the time valid, so the site controller can set the time from another source. A ``TOD_FRACTION`` write in the cycle of a 1PPS load wins, and the edge is counted as it was decided. Writing ``GPS_SECOND`` while the time is valid only stores the value, which the next re-acquisition uses as S in place of the nearest second. Until the time is valid every frame is dropped and counted.
 
-A free-running tick counter counts core cycles 0 to 2159 and starts at 0 in the first cycle after the core reset is released. The cycle in which it is 0 is a tick. At each tick the time base latches ``tick_time = acc[87:24]`` and ``span = (2160 * inc) >> 24``. The predicted time of the next tick is ``tick_time + span``.
+A free-running tick counter counts core cycles 0 to 2159 and starts at 0 in the first cycle after the core reset is released. The cycle in which it is 0 is a tick. At each tick the time base latches ``tick_time = acc[87:24]`` and ``span = (2160 * inc) >> 24``, both valid from the cycle after the tick. The predicted time of the next tick is ``tick_time + span``.
 
 Frame input and frame buffer
 ----------------------------
@@ -132,32 +132,32 @@ Frames arrive on ``frame_data[63:0]`` with ``frame_valid`` and ``frame_ready``; 
      - 2i+1:2i
      - dibit 32(w-2) + i of the frame; bits past dibit D-1 are ignored
 
-The writer decides each frame at its header, before any dibit is stored. It drops a frame, counting it in that carrier's drop count, if the time is not valid, if D is 0 or over 3,840, if the launch lies more than 800 ms ahead (``ts - now > 3,435,973,837``, with ``now`` the ToD at the decision), if the frame has already ended (``ts + D * 894,785 < now``), or if the carrier's queue lacks room: fewer than D free dibits, or no free descriptor when the frame does not continue the last one. A dropped frame's dibit words are still taken and discarded. ``frame_ready`` depends only on the SRAM write arbiter, so a full queue on one carrier never holds up another.
+The writer decides each frame at its header, before any dibit is stored. It drops a frame, counting it in that carrier's drop count, if the time is not valid, if D is 0 or over 3,840, if the launch lies more than 800 ms ahead (``ts - now > 3,435,973,837``, with ``now`` the ToD two cycles after the header word is accepted, which is the cycle after the timestamp word when ``frame_valid`` stays high), if the frame has already ended (``ts + D * 894,785 - now``, as a signed 64-bit value, is negative), or if the carrier's queue lacks room: fewer than D free dibits, or no free descriptor when the frame does not continue the last one. The room, descriptor and continuation conditions are taken when the decision is committed, at most 40 cycles after the header. A dropped frame's dibit words are still taken and discarded. A frame's dibit words must be delivered within four tick periods of its header. ``frame_ready`` depends only on the SRAM write arbiter, so a full queue on one carrier never holds up another.
 
 A frame continues the carrier's stream when its timestamp equals the end time of the carrier's last admitted frame within half a sample. The end time is the last frame's stream timestamp plus the stream's dibit count so far times one symbol. The test is::
 
-    delta = (ts - stream_ts) * 38400          (in 2^-32 samples)
+    delta = (ts - stream_ts) * 38400          (signed 64-bit difference, exact product, in 2^-32 samples)
     continues  if |delta - 8 * stream_dibits * 2^32| < 2^31
 
 and it is made only while the last descriptor has dibits not yet consumed by the engine. A continuing frame extends that descriptor's dibit count and its dibits are packed directly after the earlier ones, so contiguous frames use one descriptor and all 240 dibit words. Any other admitted frame opens a new descriptor and starts a new stream, which takes its own time match.
 
 Each FB SRAM holds two carriers: carrier 2k in words 0 to 255 and carrier 2k+1 in words 256 to 511 of FBk. In each half, words 0 to 239 are a ring of 3,840 dibits (dibit j of the ring in word j/16, bits 2(j mod 16)+1 to 2(j mod 16)) and words 240 to 255 hold the descriptor ring. A descriptor is three words: timestamp low, timestamp high, and the start dibit (bits 11:0) with the dibit count (bits 27:16). There are five descriptors per carrier.
 
-Each SRAM has one port in use. A read for the engine has priority over a descriptor or tail read, which has priority over a frame write. A write that loses waits, and ``frame_ready`` falls while the writer's buffer is full. The engine is never starved: it needs at most one dibit per carrier per tick.
+Each SRAM has one port in use. A read for the engine has priority over a descriptor or tail read, which has priority over a frame write. A write that loses waits, and ``frame_ready`` falls while the writer's buffer is full. The engine's reads are never refused. A running stream needs at most one dibit per carrier per tick, and a start needs one skip and up to nine takes in its slot.
 
 Launch scheduler
 ----------------
 
 For carrier c the scheduler holds the stream timestamp ``ts`` and the applied adjustment ``adj_c``, a signed 32-bit value that follows the target ``offset_c - trim_c`` (``OFFSET`` and ``TRIM`` registers, saturated to 32 bits). While the carrier is idle or waiting, and at the time match, ``adj_c`` is loaded with the target whole. While a stream runs it moves toward the target by at most ``ADJ_SLEW = 1747`` units (1/64 sample) per tick, so a trim or offset change never makes the live stream jump.
 
-The effective launch time is ``L = ts + adj_c - G``, where G is the transmit path's group delay (below). During tick period k, before carrier c's engine slot, the scheduler computes the position for tick k+1::
+The effective launch time is ``L = ts + adj_c - G``, where G is the transmit path's group delay (below). In the lane window of tick period k-1 the scheduler forms ``B = tick_time + 2 * span`` from that period's tick_time and span, the predicted time of tick k+1. B is zero in the first tick period after core reset. The scheduler takes carrier c's ``OFFSET``, ``TRIM`` and ``MODULATION`` bit and its head descriptor at cycle 256c - 64 of the tick period (for carrier 0, cycle 2096 of period k-1). Each tick it updates the applied adjustment first, and then computes the position for tick k+1 with the updated value::
 
-    d  = tick_time + span - L          (64-bit, two's complement)
+    d  = B - L                         (64-bit, two's complement)
     P  = d * 38400                     (shift and add: d<<15 + d<<12 + d<<10 + d<<9)
     I  = P >>> 32                      (stream sample index, signed)
     mu = P[31:16]                      (fraction, 16 bits)
 
-``d`` is saturated to 40 bits before the multiplication. A waiting stream makes its time match at the first tick for which I is not negative. That tick is the time match. If I is 0 the stream starts on time. If I is greater than 0 the frame is late and joins in progress at sample I, provided it has not ended.
+``d`` is saturated to 40 bits before the multiplication. A waiting stream makes its time match at the first tick for which I is not negative. That tick is the time match. If I is 0 the stream starts on time. If I is greater than 0 the frame is late and joins in progress at sample I. If it has already ended (I - 1 > 8D + 48), the start skips past the descriptor's end, which retires it, writes a zero sample and ends the stream in the same slot. A new stream takes its time match only after its first frame has been stored.
 
 Group delay
 ~~~~~~~~~~~
@@ -215,7 +215,7 @@ Shaped sample n = 8m + p (p = 0 to 7) is ``x[n] = sum over j = 0..7 of h[p + 8j]
 ``h[0..56] = -5, -7, -7, -5, 0, 8, 18, 29, 38, 42, 38, 25, 0, -34, -74, -113, -143, -155, -138, -88, 0, 124, 277, 448, 622, 782, 910, 993, 1022, 993, 910, 782, 622, 448, 277, 124, 0, -88, -138, -155, -143, -113, -74, -34, 0, 25, 38, 42, 38, 29, 18, 8, 0, -5, -7, -7, -5``
 
 C4FM
-  s is the level. The FM phase is a 16-bit accumulator, ``theta[n] = (theta[n-1] + x[n]) mod 2^16`` with ``theta = 0`` before the stream's first generated sample. A level of +3 gives 3,072 per sample, which is 1,800 Hz. The sample is ``y[n] = (COS(theta[n]), SIN(theta[n]))`` from the quarter-wave table below, indexed by ``theta[15:6]``.
+  s is the level. A steady +3 advances theta by 24,576 per symbol, 3,072 per sample on average (1,800 Hz); the branch sums of h are 1,022 to 1,026, so single samples step by 3,066 to 3,078. The FM phase is a 16-bit accumulator, ``theta[n] = (theta[n-1] + x[n]) mod 2^16`` with ``theta = 0`` before the stream's first generated sample. The sample is ``y[n] = (COS(theta[n]), SIN(theta[n]))`` from the quarter-wave table below, indexed by ``theta[15:6]``.
 
 CQPSK
   The phase state ``phi`` (3 bits, units of pi/4) starts at 0 and ``phi[m] = phi[m-1] + step[m] mod 8``. The symbol is ``a[m] = (A(phi), A(phi - 2))`` with ``A = 256, 181, 0, -181, -256, -181, 0, 181`` for phi = 0 to 7, so a[m] is 256 times e^(j phi pi/4) rounded. I and Q are shaped separately, ``y[n] = ((sum h * a_I) >>> 4, (sum h * a_Q) >>> 4)``.
@@ -233,7 +233,7 @@ In carrier c's slot the engine does one of three things, as the scheduler orders
 - start (time match, index I >= 0): clear the carrier's state, skip the dibits of symbols before ``max(0, floor((I - 1)/8) - 7)``, load the following symbols up to the one that holds sample ``max(I - 1, 0)`` into the filter history without generating samples, set ``theta`` to 0 before that sample, generate the window for ``n_e = I``, and interpolate.
 - run (index I): advance ``n_e`` by ``min(max(I - n_e, 0), 2)`` samples, generating each new sample, and interpolate. A larger jump of I (after the time of day has been stepped) is taken over the following ticks.
 
-The stream ends once ``n_e - 1 > n_last``. The engine then reports the carrier idle and writes zero samples until the scheduler starts the next stream.
+The engine tests ``n_e - 1 > n_last`` after advancing, in each start or run. Once it holds, the stream has ended: the engine writes a zero sample in that slot, reports the carrier idle, and writes zero samples until the scheduler starts the next stream, which can be from the following tick. In a start, ``phi`` is 0 before the first loaded symbol and ``theta`` is 0 before sample ``max(I - 1, 0)``, so a late join's C4FM phase, and beyond its first eight symbols its CQPSK phase, differ from those of an on-time stream.
 
 The interpolator is a cubic Lagrange Farrow structure evaluated at ``n_e + mu / 2^16``. With ``ym, y0, y1, y2`` the window (I and Q treated alike, 16-bit signed)::
 
@@ -252,7 +252,7 @@ The interpolator is a cubic Lagrange Farrow structure evaluated at ``n_e + mu / 
 Carrier lanes
 -------------
 
-Each lane takes its input sample z[k] (I and Q, 16-bit) at tick k.
+Each lane takes its input sample z[k] (I and Q, 16-bit) at tick k. If no sample was loaded in the tick period before, which happens only after reset, the lane takes its previous sample again (zero after reset).
 
 Compensation filter
   A 7-tap symmetric FIR, ``w[k] = sat18((c0*z[k-3] + c1*(z[k-2] + z[k-4]) + c2*(z[k-1] + z[k-5]) + c3*(z[k] + z[k-6])) >>> 13)``, computed in cycles 2048 to 2159 for the sample of the next tick. It corrects the CIC's droop up to 6.5 kHz and its gain. sat18 saturates to 18 bits.
@@ -278,29 +278,29 @@ Compensation filter
        - 55
 
 CIC interpolator
-  Order N = ``CIC_ORDER``, rate change 540, differential delay 1. N combs at the input rate (``c_i[k] = c_{i-1}[k] - c_{i-1}[k-1]``, ``c_0 = w``), then N integrators at the output rate. Output sample j of tick k (j = 0 to 539) is driven into the first integrator as ``u[540k + j] = c_N[k]`` if ``j = 5 - N``, else 0. The integrators are ``A_0[t] = A_0[t-1] + u[t]`` and ``A_i[t] = A_i[t-1] + A_{i-1}[t-1]``, in two's complement of the integrator width. The output is ``v[t] = sat16(A_{N-1}[t] >>> S)``. The offset 5 - N makes the latency the same for every order.
+  Order N = ``CIC_ORDER``, rate change 540, differential delay 1. N combs at the input rate (``c_i[k] = c_{i-1}[k] - c_{i-1}[k-1]``, ``c_0 = w``, 18 + N bits, which never overflow), then N integrators at the output rate. Output sample j of tick k (j = 0 to 539) is driven into the first integrator as ``u[540k + j] = c_N[k]`` if ``j = 5 - N``, else 0. The integrators are ``A_0[t] = A_0[t-1] + u[t]`` and ``A_i[t] = A_i[t-1] + A_{i-1}[t-1]``, in two's complement of the integrator width. The output is ``v[t] = sat16(A_{N-1}[t] >>> S)``. The offset 5 - N makes the latency the same for every order.
 
 Beats and pins
-  Output sample v[t] leaves on the lane as four beats on consecutive core cycles: I[15:8], I[7:0], Q[15:8], Q[7:0]. txclk toggles every core cycle and rises with the first and third beats. The lane's first beat of the CIC's response to tick k (t = 540k + 5 - N + N - 1 = 540k + 4) leaves the pins ``LANE_LATENCY = 22`` core cycles after tick k. During core reset txclk is low and the data are zero, and the first rising edge of txclk after reset carries beat 0. The eight lanes are in step, so equal inputs leave all eight lanes in the same core cycle.
+  Output sample v[t] leaves on the lane as four beats on consecutive core cycles: I[15:8], I[7:0], Q[15:8], Q[7:0]. txclk toggles every core cycle and rises with the first and third beats. The lane's first beat of the CIC's response to tick k (t = 540k + 5 - N + N - 1 = 540k + 4) leaves the pins ``LANE_LATENCY = 22`` core cycles after tick k. During core reset txclk is low and the data are zero. Counting cycle 0 as the first cycle after the core reset is released, txclk is low in cycles 0 and 1 and high in every even cycle from cycle 2, and beat b of output sample t leaves in cycle 4t + 6 + b, so the first rising edge of txclk after reset carries beat 0. The eight lanes are in step, so equal inputs leave all eight lanes in the same core cycle.
 
 The launch latency from the time match (tick k+1 in the scheduler's terms) to the lane pins is therefore 22 core cycles for every carrier, modulation and CIC order.
 
 Capture and servo
 -----------------
 
-A write to ``CAPTURE_CONTROL`` with the arm bit set arms a capture of one carrier. The reference capture records that carrier's next 32 lane input samples (z, at 32 consecutive ticks) into CR_REF. Let ``n0`` be the nominal loop delay in whole samples, ``n0 = round((NOMINAL_c + D_lane) * 38400 / 2^32)``. The feedback capture starts n0 ticks after the reference capture's first tick and records the next 32 valid feedback samples into CR_FB, each with its arrival time, the core tick counter (0 to 2159) at which it arrived.
+A write to ``CAPTURE_CONTROL`` with the arm bit set arms a capture of one carrier. The reference capture records that carrier's next 32 lane input samples (z, at 32 consecutive ticks) into CR_REF. Let ``n0`` be the nominal loop delay in whole samples, ``n0 = round((NOMINAL_c + D_lane) * 38400 / 2^32)``. The feedback capture starts n0 ticks after the reference capture's first tick and records the next 32 valid feedback samples into CR_FB, each with its arrival time: the core cycle at which it arrived, counted from the feedback capture's first tick, less 2160 j for feedback sample j and less the feedback capture's crossing latency.
 
 The correlator forms, for each lag l from -8 to +7, the energy-normalized complex correlation of reference samples 8 to 23 against feedback samples 8 + l to 23 + l, and takes the lag with the largest normalized magnitude. A peak on lag -8 or +7, or a reference with too little change to give a sharp peak, rejects the capture: it is flagged and the trim is left unchanged. Otherwise the fractional lag f is refined by shifting the reference with the cubic Farrow interpolator and searching for the maximum of the normalized correlation. The measured loop delay, from the lane pins to the arrival of the sample's last beat at the feedback pins, is::
 
     tau = (n0 + l + f) * T + arrival * C - D_lane
 
-where arrival is the mean arrival time of the feedback samples in core cycles. Its error is ``e = tau - NOMINAL_c - trim_c`` and the servo updates the trim::
+where arrival is the mean of the 32 arrival times in core cycles. Its error is ``e = tau - NOMINAL_c - trim_c`` and the servo updates the trim::
 
     trim_c = sat32(trim_c + ((KP * (e - e_prev)) >>> 7) + ((KI * e) >>> 7))
 
 KP and KI are unsigned 8-bit gains in units of 1/128, reset 0 and 128. With the reset gains one capture moves the trim by exactly the measured error. ``e_prev`` is the carrier's previous accepted error, 0 after reset. The exact estimator, its thresholds and its arithmetic are in :doc:`correlator`.
 
-A capture armed while one is in progress is ignored and flagged. A ring write to ``TRIM_c`` in the cycle of a servo update of the same trim wins, and the servo update is lost and flagged. An fb reset during the feedback capture aborts the capture and flags it.
+A capture armed while one is in progress is ignored and flagged. A ring write to ``TRIM_c`` in the cycle of a servo update of the same trim wins, and the servo update is lost and flagged. An fb reset during the feedback capture aborts the capture and flags it. A capture that receives no feedback sample for 3,240 core cycles is aborted and flagged in the same way.
 
 Register ring
 -------------

@@ -21,21 +21,83 @@ package sla_pkg;
 
     // shaping filter, raised cosine 0.2, Kaiser 4, 57 taps
     localparam int SHAPE_TAPS = 57;
-    localparam logic signed [11:0] SHAPE_H [0:56] = '{
-        -12'sd5,   -12'sd7,   -12'sd7,   -12'sd5,   12'sd0,    12'sd8,    12'sd18,   12'sd29,
-         12'sd38,   12'sd42,   12'sd38,   12'sd25,   12'sd0,   -12'sd34,  -12'sd74,  -12'sd113,
-        -12'sd143, -12'sd155, -12'sd138, -12'sd88,   12'sd0,    12'sd124,  12'sd277,  12'sd448,
-         12'sd622,  12'sd782,  12'sd910,  12'sd993,  12'sd1022, 12'sd993,  12'sd910,  12'sd782,
-         12'sd622,  12'sd448,  12'sd277,  12'sd124,  12'sd0,   -12'sd88,  -12'sd138, -12'sd155,
-        -12'sd143, -12'sd113, -12'sd74,  -12'sd34,   12'sd0,    12'sd25,   12'sd38,   12'sd42,
-         12'sd38,   12'sd29,   12'sd18,   12'sd8,    12'sd0,   -12'sd5,   -12'sd7,   -12'sd7,
-        -12'sd5
-    };
+
+    function automatic logic signed [11:0] shape_coeff(input logic [5:0] tap);
+        case (tap)
+            6'd0: return -12'sd5;
+            6'd1: return -12'sd7;
+            6'd2: return -12'sd7;
+            6'd3: return -12'sd5;
+            6'd4: return 12'sd0;
+            6'd5: return 12'sd8;
+            6'd6: return 12'sd18;
+            6'd7: return 12'sd29;
+            6'd8: return 12'sd38;
+            6'd9: return 12'sd42;
+            6'd10: return 12'sd38;
+            6'd11: return 12'sd25;
+            6'd12: return 12'sd0;
+            6'd13: return -12'sd34;
+            6'd14: return -12'sd74;
+            6'd15: return -12'sd113;
+            6'd16: return -12'sd143;
+            6'd17: return -12'sd155;
+            6'd18: return -12'sd138;
+            6'd19: return -12'sd88;
+            6'd20: return 12'sd0;
+            6'd21: return 12'sd124;
+            6'd22: return 12'sd277;
+            6'd23: return 12'sd448;
+            6'd24: return 12'sd622;
+            6'd25: return 12'sd782;
+            6'd26: return 12'sd910;
+            6'd27: return 12'sd993;
+            6'd28: return 12'sd1022;
+            6'd29: return 12'sd993;
+            6'd30: return 12'sd910;
+            6'd31: return 12'sd782;
+            6'd32: return 12'sd622;
+            6'd33: return 12'sd448;
+            6'd34: return 12'sd277;
+            6'd35: return 12'sd124;
+            6'd36: return 12'sd0;
+            6'd37: return -12'sd88;
+            6'd38: return -12'sd138;
+            6'd39: return -12'sd155;
+            6'd40: return -12'sd143;
+            6'd41: return -12'sd113;
+            6'd42: return -12'sd74;
+            6'd43: return -12'sd34;
+            6'd44: return 12'sd0;
+            6'd45: return 12'sd25;
+            6'd46: return 12'sd38;
+            6'd47: return 12'sd42;
+            6'd48: return 12'sd38;
+            6'd49: return 12'sd29;
+            6'd50: return 12'sd18;
+            6'd51: return 12'sd8;
+            6'd52: return 12'sd0;
+            6'd53: return -12'sd5;
+            6'd54: return -12'sd7;
+            6'd55: return -12'sd7;
+            6'd56: return -12'sd5;
+            default: return 12'sd0;
+        endcase
+    endfunction
 
     // CQPSK constellation, 256 e^(j phi pi/4)
-    localparam logic signed [9:0] CQPSK_A [0:7] = '{
-        10'sd256, 10'sd181, 10'sd0, -10'sd181, -10'sd256, -10'sd181, 10'sd0, 10'sd181
-    };
+    function automatic logic signed [9:0] cqpsk_amplitude(input logic [2:0] phase);
+        case (phase)
+            3'd0: return 10'sd256;
+            3'd1: return 10'sd181;
+            3'd2: return 10'sd0;
+            3'd3: return -10'sd181;
+            3'd4: return -10'sd256;
+            3'd5: return -10'sd181;
+            3'd6: return 10'sd0;
+            default: return 10'sd181;
+        endcase
+    endfunction
 
     // compensation filter, Q13, and CIC output shift, by CIC order
     function automatic logic signed [15:0] comp_coeff(input int order, input int tap);

@@ -1,0 +1,158 @@
+Implementation
+==============
+
+The block is one flat level, ``cleburne_sla``, in sky130hd (sky130_fd_sc_hd) with six sky130 SRAM macros. This page gives the floorplan, the clock and power structure, scan, and the budgets that the constraints and the flow are held to. Figures from runs name their run in ``runs/``.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Memories
+   * - Frame buffer
+     - ``u_fbuf``
+     - core_clk
+     - FB0 to FB3 (``u_fbuf.u_fb0`` to ``u_fb3``), sky130_sram_2kbyte_1rw1r_32x512_8, carriers 2k and 2k+1 in FBk
+   * - Time base
+     - ``u_tbase``
+     - core_clk
+     -
+   * - Launch scheduler
+     - ``u_sched``
+     - core_clk
+     -
+   * - Shaping engine
+     - ``u_shape``
+     - core_clk
+     -
+   * - Carrier lanes
+     - ``g_lane[0..7].u_lane``
+     - core_clk
+     -
+   * - Correlator and servo
+     - ``u_corr``
+     - core_clk
+     - CR_REF and CR_FB (``u_corr.u_cr_ref``, ``u_corr.u_cr_fb``), sky130_sram_1kbyte_1rw1r_32x256_8
+   * - Feedback capture
+     - ``u_fbcap``
+     - fb_clk, core_clk
+     -
+   * - Ring node and register file
+     - ``u_ring``, ``u_regs``
+     - ring_clk, core_clk
+     -
+   * - Through bus
+     - ``u_thru``
+     - core_clk
+     -
+   * - txclk phase, reset synchronizers
+     - ``u_txphase``, ``u_*_rst``
+     - all
+     -
+
+Only port 0 of each SRAM is used, so its pins lie on one long edge and one short edge and can face the logic. Read data appear after the falling clock edge, so a read has half a cycle, and each SRAM's read data are registered within 150 um of its pins. The SRAMs have typical timing only, so every margin that involves them is an estimate.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long axis east-west. The core is sized from the synthesized netlist's cell area plus the macros at 46% utilization. With 1.52 mm2 of SRAM and about 0.45 mm2 of cells the core is about 2,920 by 1,460 um. The die extends at least 10 um beyond the core on every side, so the ties of the SRAMs' unused port 1 can be routed beside the flush edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - FB0, FB2
+     - north-west and north-east corners, flush
+     - data pins face south, control pins face the centre
+   * - FB1, FB3
+     - south-west and south-east corners, flush
+     - data pins face north, control pins face the centre
+   * - CR_REF, CR_FB
+     - north edge, centre, flush, 60 um apart
+     - data pins face south; the gap carries the core_clk trunk
+   * - North band
+     - between FB0 and FB2, beside the CR pair
+     - frame input and writer (west), ring node, register file and 1PPS synchronizer (east)
+   * - Centre band
+     - y from about 420 to 1,040 um, full width
+     - through bus, shaping engine, scheduler, time base, correlator
+   * - South band
+     - between FB1 and FB3
+     - the eight lanes side by side, lane 0 at the west, each over its own pins; the feedback capture between lanes 3 and 4 over the fb pins
+
+Through-bus stage A stands within 300 um of the west pins and stage B within 300 um of the east pins. The run between them crosses the die on met3 in a corridor about 120 um high through the middle of the centre band (y about 680 to 800 um), kept free of other logic by a soft blockage. The lane inputs cross the corridor on met2 and met4. The gap between the CR macros carries a soft blockage apart from the clock trunk. Each lane's eight data flip-flops and its txclk flip-flop are kept within 60 um of that lane's pins.
+
+Clocks
+------
+
+core_clk enters at the centre of the north edge. A trunk of large clock buffers runs south through the gap between CR_REF and CR_FB to the die centre, with double width and spacing, and splits into four balanced branches. The tree is built for 3.0 ns of insertion delay and 0.4 ns of skew at ss over all core_clk sinks, SRAM clock pins included, against the specification's 3.5 ns and 0.6 ns. fb_clk and ring_clk have small local trees next to their pins.
+
+There is one txclk phase register. Each lane's output register copies it through the same pipeline as that lane's data, so each txclk pin and its eight data pins leave flip-flops on one clock leaf. txclk0 to txclk7 are generated clocks, divided by 2 from core_clk, on the ``txclk[n]`` ports, and lane n's data are timed against txclkN at the pins on both edges.
+
+.. list-table:: Lane window at the pins, ss and ff
+   :header-rows: 1
+
+   * - Contribution
+     - Budget
+   * - leaf skew between the nine output flip-flops
+     - 50 ps
+   * - rise and fall clock-to-output mismatch (no-reset flip-flops)
+     - 25 ps
+   * - output wire mismatch
+     - 30 ps
+   * - 5% OCV on the unshared clock-to-output and output buffer
+     - 105 ps
+   * - total, against 300 ps less 50 ps of uncertainty
+     - 210 ps, within 250 ps
+
+The txclk clocks carry 50 ps of setup and hold uncertainty. Their only timing checks are these windows, and data and txclk leave on the same core_clk edge from one leaf and share its jitter.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at ss
+     - Plan
+   * - frame input to first flip-flop
+     - 12.056 - 5.4 - 0.362 = 6.29 ns
+     - flip-flops within 400 um of the pins
+   * - frame_ready
+     - 6.29 ns
+     - driven by a flip-flop
+   * - thru_in to stage A
+     - 12.056 - 6.6 - 0.362 = 5.09 ns
+     - stage A within 300 um
+   * - stage A to stage B
+     - 11.69 ns
+     - about 2.4 mm of buffered met3, 3 to 4 ns
+   * - stage B to thru_out
+     - 12.056 - 6.0 - 0.362 = 5.69 ns
+     - stage B within 300 um
+   * - SRAM read
+     - half a period less the clock-to-data time, about 5.5 ns
+     - capture register within 150 um
+   * - time of day accumulate
+     - 11.69 ns in one cycle
+     - carry lookahead, about 5 ns
+   * - lane to lane
+     - 1.5 ns
+     - core_clk skew 0.6 ns at most
+
+Power grid
+----------
+
+Signals route on met1 to met4, and met5 carries power only. The grid has met1 rails, met4 straps and met5 straps, with met5 crossing every SRAM and joining its met4 supply pins (vccd1, vssd1). Static IR drop must stay under 3% per rail with 6 mW per SRAM, and the grid aims at 2%.
+
+Scan
+----
+
+Flip-flops are replaced by scan flip-flops after the floorplan and stitched by location after global placement into eight chains. Chains 0 to 5 are on core_clk, chain 6 on fb_clk and chain 7 on ring_clk, so no chain crosses a clock domain. In the fb_clk chain the falling-edge flip-flops come first. Clock gates are sky130_fd_sc_hd__sdlclkp cells whose test enable is ``scan_en`` or ``test_mode``. In ``test_mode`` the reset synchronizers are bypassed by their reset pins. The nine output flip-flops of each lane, which have no reset, become sdfxtp scan flip-flops like every other flip-flop without reset.

@@ -1,0 +1,210 @@
+Transmit control
+================
+
+The transmit control consists of the frame buffer (``fbuf_top``) and the launch scheduler (``sched_top``). The frame buffer takes frames from the frame input, decides each one at its header and keeps the admitted dibits and descriptors of every carrier in the four FB SRAMs. The scheduler turns the head descriptor of each carrier into one engine command per slot. Both run on core_clk and are reset by the synchronized core reset.
+
+Frame buffer
+------------
+
+Queue structure and SRAM layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FBk holds carriers 2k (words 0 to 255) and 2k+1 (words 256 to 511). The SRAM address is therefore ``{c[0], word}``, and the frame buffer uses ``{c, word}`` as an 11-bit address internally, with ``c[2:1]`` selecting the SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words of a half
+     - Content
+   * - 0 to 239
+     - dibit ring of 3,840 dibits, ring dibit j in word j/16, bits 2(j mod 16)+1 to 2(j mod 16)
+   * - 240 + 3d, 241 + 3d
+     - descriptor d (0 to 4): timestamp bits 31:0 and 63:32
+   * - 242 + 3d
+     - descriptor d: start dibit in bits 11:0, dibit count in bits 27:16
+   * - 255
+     - unused
+
+Every admitted frame is packed directly after the previous one in its carrier's ring, whether it continues a stream or opens a descriptor. The descriptors of a carrier therefore cover consecutive stretches of the ring, and the read pointer of the head descriptor moves from one to the next without a read of the start field.
+
+The state of each carrier is held in flip-flops behind per-carrier clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Content
+   * - ``used``
+     - 12
+     - dibits in the ring, admitted and not yet taken or skipped
+   * - ``write``, ``read``
+     - 12, 12
+     - ring positions of the next dibit to store and of the next dibit to take
+   * - ``count``, ``head``
+     - 3, 3
+     - descriptors in the queue (0 to 5) and the head's index
+   * - ``remaining``
+     - 12
+     - dibits left in the head descriptor
+   * - ``dibits``
+     - 20
+     - dibit count of the tail descriptor's stream so far, used by the continuation test
+
+A descriptor's count word is read only when it becomes the head behind a retired one. When the tail becomes the head, its count comes from ``dibits`` directly, because a continuation may still be writing the tail's count word.
+
+Arbiter
+~~~~~~~
+
+Each SRAM has one port in use, and each cycle the arbiter grants it to one requester in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Requester
+     - Reads or writes
+   * - 1
+     - engine dibit port
+     - a dibit word, or the count word of the next head after a retire
+   * - 2
+     - writer
+     - the tail descriptor's timestamp for the continuation test, the first and last ring words of an admitted frame
+   * - 3
+     - scheduler descriptor port
+     - the head descriptor's timestamp
+   * - 4
+     - writer
+     - descriptor and dibit words
+
+The engine is never refused, so its requests see a fixed latency. The engine issues at most one request every five cycles, so a lower requester waits at most one cycle per engine request.
+
+Writer pipeline and admission latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Words are accepted into a two-word buffer. ``frame_ready`` is a flip-flop that depends only on the buffer and the writer: it is low while the buffer could not take another word, and it is high for a header only when the buffer is empty and the previous decision has finished. A header is therefore followed by its timestamp word in the next cycle whenever ``frame_valid`` is high in both cycles. ``frame_ready`` is low during core reset and rises on the third core_clk edge after ``core_rst_n`` rises.
+
+The decision is made with one 32-bit adder in about 30 steps, taken in this order: ts - now, the limit of 800 ms ahead, D x 894,785 bit by bit, the frame end, ts minus the tail descriptor's timestamp, that difference times 75, and the continuation test. The test is evaluated as ``|75 * (ts - stream_ts) - stream_dibits * 2^26| < 2^22``, modulo 2^64. This is the specification's test divided by 512, so the result is the same for every frame that is not dropped as ahead or ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle, from the header's acceptance h
+     - Action
+   * - h + 1
+     - header taken from the buffer (carrier, D)
+   * - h + 2
+     - timestamp taken, ``now`` and ``time_valid`` sampled, first step of ts - now
+   * - from h + 3
+     - arithmetic steps and the tail descriptor reads
+   * - h + 21 to h + 39
+     - queue state sampled (room, free descriptor, unconsumed dibits), in a cycle in which the engine port is idle
+   * - following cycle
+     - commit: the carrier's queue state is updated, ``frame_drop`` or ``frame_admit`` pulses one cycle later
+
+The admission latency is **ADMIT_LATENCY = 2**: ``now`` is the ToD output of the time base during cycle h + 2, where h is the cycle in which the header word is accepted and the timestamp word follows in cycle h + 1. If the timestamp word comes later, ``now`` is sampled in the cycle after it is accepted. The queue state is sampled later, 21 to 39 cycles after the header in the unit testbench, and the frame's decision pulse follows 2 cycles after that sample. Because the port is idle from the sample to the commit, an engine take is always wholly before or wholly after a decision.
+
+After an admission the writer reads the first and the last ring word that the frame touches. It then writes the descriptor (three words, or only the count bytes of the tail's count word with the byte mask 1100 for a continuation) and the dibit words. Each input word gives two SRAM words, rotated by the ring offset, with the old dibits below the frame's first dibit and past its last dibit taken from the words read first. No word outside the frame is changed, so the head's dibits in the same word as the frame's end stay intact when the ring is full. A dropped frame's dibit words are taken from the buffer and discarded.
+
+A new descriptor at the head of its queue is hidden from the scheduler until its frame has been stored. A continuation extends the head descriptor at the commit, before its dibits are stored, so you must send a frame's dibit words within four tick periods of its header. The engine needs a continuing frame's first dibit at least four ticks after the commit, because it advances at most two samples per tick.
+
+Dibit port
+~~~~~~~~~~
+
+A request (``dib_req``) is answered by ``dib_ack`` exactly 5 cycles later. The frame buffer takes a snapshot of the carrier's state in the cycle after the request, updates it in the next cycle and reads the SRAM in the same cycle. A take of a head with no dibit left, a skip past the head's last dibit, or a take from an empty queue returns ``dib_end``. In the first two cases the head descriptor is retired. Dibits skipped past the end are discarded with it.
+
+Descriptor port
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Function
+   * - ``desc_req``, ``desc_carrier[2:0]``
+     - scheduler to frame buffer
+     - one-cycle request for the head descriptor of a carrier
+   * - ``desc_ack``
+     - frame buffer to scheduler
+     - one-cycle answer, in the cycle after the request without a descriptor, at least 7 cycles after it with one
+   * - ``desc_valid``, ``desc_ts[63:0]``
+     - frame buffer to scheduler
+     - a stored head descriptor exists, and its timestamp, both valid with ``desc_ack``
+   * - ``desc_present[7:0]``
+     - frame buffer to scheduler
+     - carrier c's queue holds a descriptor, stored or not
+
+Launch scheduler
+----------------
+
+Schedule within the tick
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - tick_count
+     - Action
+   * - 2048
+     - B = tick_time + 2 x span + G, the predicted time of the tick after next plus the group delay
+   * - 256c - 64 (2096 for carrier 0)
+     - carrier c: descriptor request when not active, then target, adjustment, d, saturation and P
+   * - 256c
+     - ``eng_cmd`` for carrier c, and the carrier's new state
+
+Carrier 0's command leaves at tick_count 0, before that tick's ``tick_time`` is latched. Every carrier's position for tick k + 1 is therefore computed from B, formed in the lane window of tick period k - 1 from that period's ``tick_time`` and ``span``. In the first tick period after reset B is zero, and no frame can be admitted before the time is valid.
+
+The offset, trim, modulation and head descriptor of carrier c are taken at cycle 256c - 64 of the period.
+
+Arithmetic
+~~~~~~~~~~
+
+The position is formed with one 32-bit adder in 19 steps, each 64-bit addition in two halves with the carry registered:
+
+#. target = sat32(offset - trim)
+#. adj = target when the carrier is not active, else adj + clamp(target - adj, -1747, 1747)
+#. W = ts + adj, then d = B - W, saturated to 40 bits
+#. 75d = ((9d x 4) + d) x 2 + d, as shifts and additions
+#. I = bits 46:23 of 75d and mu = bits 22:7, since P = 75d x 2^9
+
+The stream timestamp and the applied adjustment of the eight carriers are kept in two banks that rotate by one carrier at each computation, so the carrier being computed is always in entry 0. Each bank is clocked only at a rotation or a load.
+
+States and commands
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State at the computation
+     - Command
+     - New state
+   * - active
+     - run, index I
+     - active
+   * - not active, stored head descriptor, I >= 0
+     - start, index I, with the carrier's MODULATION bit
+     - active
+   * - not active, stored head descriptor, I < 0
+     - idle
+     - waiting
+   * - not active, no stored descriptor
+     - idle
+     - waiting if a descriptor is being stored, else idle
+
+``eng_end`` sets the carrier to waiting if its queue holds a descriptor, else to idle. The next stream can then start at the carrier's next computation. A late stream that has already ended when it is started is skipped by the engine, which finds the descriptor exhausted and reports the end, so the lane carries zeros.
+
+Unit testbenches
+----------------
+
+``tb/unit/fbuf_tb.sv`` checks every decision against a reference of the queues in the testbench, with ``now`` taken ADMIT_LATENCY cycles after the header, and checks every dibit and end flag returned to random engine requests while frames are written on all four SRAMs, through ring wraps, partial words and a frame of the whole ring. ``tb/unit/sched_tb.sv`` checks every command against a reference of the scheduler, three positions computed with the reference model, saturated positions, the slew and the time match, including late joins and streams queued behind running ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Result
+   * - ``fbuf_tb``
+     - 18,649 checks, 27 continuations, 361 engine takes under traffic, pass
+   * - ``sched_tb``
+     - 883 checks, 17 starts, 379 run slots, pass

@@ -1,0 +1,3 @@
+`verilator_config
+// the shaping engine alone uses only part of the shared package
+lint_off -rule UNUSEDPARAM -file "*sla_pkg.sv"
