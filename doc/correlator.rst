@@ -15,7 +15,7 @@ A write of ``CAPTURE_CONTROL`` with the arm bit set latches the carrier c and it
 
 The reference capture records the carrier's next 32 pulses of ``lane_load[c]`` with ``{lane_in_i, lane_in_q}`` into CR_REF words 32c to 32c + 31. The tick after the first recorded pulse is tick k0, at which the lane takes the first reference sample. The feedback capture starts at tick k0 + n0, in the tick cycle itself, and records the next 32 ``fb_sample_valid`` words into CR_FB words 32c to 32c + 31. The two captures run independently, so n0 may be shorter than 32 ticks.
 
-The arrival of feedback sample j is its core cycle counted from the start tick, less 2160 j, less the crossing latency ``FB_LATENCY`` of the feedback capture (0 at present). The unit keeps only the sum of the 32 arrivals (18 bits, signed). A cycle counter that loses 2160 at every sample gives each arrival without a tick count, so a sample stream that drifts across a tick boundary is still counted correctly.
+The arrival of feedback sample j is its core cycle counted from the start tick, less 2160 j, less the crossing latency ``FB_LATENCY`` of the feedback capture, 8 core cycles (the mean from the last beat at the feedback pins to the sample in core_clk is 7.5 cycles, so arrivals read 0.5 cycle, 6 ns, early). The unit keeps only the sum of the 32 arrivals (18 bits, signed). A cycle counter that loses 2160 at every sample gives each arrival without a tick count, so a sample stream that drifts across a tick boundary is still counted correctly.
 
 The capture is aborted, flagged with bit 3 and leaves the trim unchanged if ``fb_in_reset`` is high in any cycle from the start tick to the 32nd sample, or if no feedback sample arrives within 3,240 cycles (1.5 ticks) of the previous one.
 

@@ -36,11 +36,14 @@ From the repository root, the sign-off command builds the bench with Verilator a
 
 Each run prints its progress, a ``CHECK`` line for each named check, its ``FIGURE`` lines and ends with ``BENCH PASS`` or ``BENCH FAIL``. An error line gives the core cycle in which the fault was seen. Each run has a watchdog on simulated time.
 
-You can also build the bench directly::
+You can also build the bench directly, with the design files in the order that ``design.json`` lists them::
 
     verilator --binary --timing -j 3 --top-module cleburne_sla_tb -Itb \
-        rtl/sla_pkg.sv rtl/*.sv tb/models/*.v tb/cleburne_sla_tb.sv --Mdir build/bench/obj
-    build/bench/obj/Vcleburne_sla_tb +test=workload +period_ns=12.056
+        $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+        tb/models/*.v tb/cleburne_sla_tb.sv --Mdir build/bench/obj -o bench
+    build/bench/obj/bench +test=workload +seed=1 +period_ns=12.056
+
+Besides ``+test`` and ``+seed``, ``+errors=N`` raises the number of error lines printed (40), ``+dump_lane=L +dump_from=K +dump_ticks=N`` prints every sample of lane L over N ticks from tick K, and ``+heartbeat`` prints the cycle counts every 100 us.
 
 The vectors are regenerated with ``make vectors``, which runs ``python3 model/gen_vectors.py`` and writes one file per scenario and CIC order (3, 4 and 5) into ``tests/cases/``. Each file begins with a comment saying that it is generated. Commit them whenever the model or a scenario changes.
 
@@ -64,7 +67,7 @@ The model's flat test rejects about one random C4FM capture in five, so ``loopba
 Runs
 ----
 
-The eight runs together take about 38 s on the RTL (each run's time is in the table).
+The eight runs together take about 34 s on the RTL, as built by the sign-off command (each run's time is in the table). Most of it is the design itself, whose clock gates Verilator evaluates as separate clocks, at about 17 ticks per second.
 
 .. list-table::
    :header-rows: 1
@@ -76,11 +79,11 @@ The eight runs together take about 38 s on the RTL (each run's time is in the ta
    * - ``workload``
      - All eight carriers stream contiguous frames from one timestamp, C4FM on the even carriers and CQPSK on the odd ones, for 30 ticks. Every lane sample is checked against the model. Prints ``lane_cycles_per_sample`` (core cycles per txclk pair on the worst lane), ``launch_latency_cycles`` and ``launch_spread_cycles``. The generator checks that the model's contiguous frames equal one frame of the joined dibits. This run gives the activity for power.
      - throughput, latency, spread, R7
-     - 3.5 s
+     - 1.8 s
    * - ``trim_slew``
      - Contiguous frames on carriers 0 (C4FM) and 4 (CQPSK) against the model, with full samples across each join. ``TRIM_1`` and ``OFFSET_2`` are written during their streams and the output follows the model's slew of at most 1/64 sample per tick. Late frames on carriers 3 and 5 join their streams in progress, 43 and 48 samples in. Carrier 5's stream ends at tick 23, and a new frame starts a second stream at tick 37.
      - S1, R7
-     - 3 s
+     - 2.5 s
    * - ``admission``
      - A frame before the time is valid. Carrier 2 is filled with 3,840 dibits 700 ms ahead while five carriers start to stream, then gets frames with no room, and the streaming carriers' contiguous frames follow. Carrier 5 gets a frame over 800 ms ahead, one already ended, one of zero length and one over 3,840 dibits. Carrier 7 takes 40 contiguous short frames in one descriptor, four more streams and drops the next. The streaming carriers launch in their cycles, sample for sample, and every count is checked.
      - R4, S2, S5
@@ -88,23 +91,23 @@ The eight runs together take about 38 s on the RTL (each run's time is in the ta
    * - ``loopback``
      - C4FM on carrier 0 and CQPSK on carrier 1. Three captures in a row of a 100 us loop with ``NOMINAL_0`` 2 us short, captures of 200 and 400 us loops on carrier 1 (the first after an fb reset just before the feedback capture starts), and a 250 us loop with ``NOMINAL_0`` at 15 us, nine samples outside the lag window. Every accepted capture must measure the loop within 500 ns, move the trim by exactly ``CAPTURE_ERROR`` (reset gains), and on a repeated capture by less than 500 ns. The loop outside the window must be rejected with the trim unchanged. Prints ``loopback_error_ns``.
      - R1, R2, R3, R6, S3
-     - 19 s
+     - 18.9 s
    * - ``timebase``
      - An edge with no second pending is ignored. ``GPS_SECOND`` and an edge acquire the time. Corrections clamp at 65,535 and -65,536. An edge on time after the time is set 20 us before a second is accepted. Against an exact anchor, an edge 600 cycles late is accepted inside a window set between 600 and 601 cycles, and one 601 cycles late is rejected and counted. A spurious edge 300 ms into a second is rejected, the time is not stepped, and a stream launches in its tick after it. Missing edges leave the time running. Three consistent rejected edges re-acquire to a written ``GPS_SECOND``, and an edge after that is accepted. ``TIME_STATUS``, ``INCREMENT`` and the time are checked at each step.
      - R5, S2
-     - 2.7 s
+     - 1.4 s
    * - ``resets``
      - Random traffic from a random start (seed), then all three resets together at their minimum lengths, then each alone at its minimum length, with every register checked. In traffic (four streams, ring accesses, a capture collecting): an fb reset aborts the capture (``CAPTURE_STATUS`` bit 3, trim unchanged), a ring reset during a write leaves the register old or new and the streams running, and a core reset during a frame, a ring write and a capture returns everything to reset. After each reset an access in the first allowed cycle: a frame header as ``frame_ready`` rises on the third core_clk edge, and a ring packet on the fourth ring_clk edge.
      - R6, S4
-     - 1.8 s
+     - 1.6 s
    * - ``reset_sweep``
      - A ring reset asserted in each of 20 ring cycles of a write, after a time set: the register ends old or new and the time set is not repeated. A core reset in each of 48 core cycles from a write's command byte: the register is at reset unless the node served the write, and the time set before it is not repeated. An fb reset at six points 18 ns apart (one and a half fb_clk half periods), from the first beat of a feedback sample, over the four beats and the crossing, while a capture collects: the capture is aborted and flagged, with the trim unchanged.
      - R6, S4
-     - 7 s
+     - 6.0 s
    * - ``ring``
      - The reset value of every register, reads and writes of every writable register with two patterns, writes to read-only and unmapped addresses (0x0F, 0x30 to 0xFF) ignored, unmapped reads 0, ``TOD_FRACTION`` latched by ``TOD_SECONDS``, ``CARRIER_STATUS_c`` cleared by a write, packets for the 31 other node ids and a packet already done returned unchanged, eight packets back to back, and stray bytes passed. The through bus is compared over the whole run.
      - register map, through bus
-     - 0.5 s
+     - 0.6 s
 
 Named checks
 ------------
@@ -192,4 +195,4 @@ What is not tested
 - Frames that cross the 800 ms limit or the end of a frame by only a few cycles are not sent.
 - A core reset during a feedback sample is not swept, because nothing after it can see a stale sample once the core has cleared the capture. An fb reset between captures, away from a capture, is not followed by a capture.
 - The loopback checks the measured delay against the loop delay within 500 ns, not bit for bit against the model, because the feedback samples' arrival cycles depend on the fb_clk phase.
-- Long stretches (a full second, the 800 ms store played out, counter saturation at 255) are not simulated. The design simulates at about 14 ticks per second, so the eight runs cover about 550 ticks (14 ms) in all.
+- Long stretches (a full second, the 800 ms store played out, counter saturation at 255) are not simulated. The eight runs cover about 550 ticks (14 ms) in all.

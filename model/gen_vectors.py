@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Vector generator for the cleburne_sla testbench.
-
-Runs the bench's model-checked scenarios through the reference model in
-model/sla and writes, for each scenario and CIC order, one hex file under
-tests/cases/ with the stimulus (register writes, 1PPS edges, frames) and the
-expected lane outputs (a checksum of every lane sample per tick, full samples
-in windows around launches and changes, time-match ticks and the final drop
-and admit counts).
-
-Usage: python3 model/gen_vectors.py [--orders 3 4 5] [--out tests/cases]
-"""
+"""Testbench vectors from the reference model."""
 import argparse
 import random
 import sys
@@ -461,7 +451,7 @@ SCENARIOS = {"workload": workload, "trim_slew": trim_slew, "admission": admissio
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--orders", type=int, nargs="+", default=[3, 4, 5])
     parser.add_argument("--scenarios", nargs="+", default=list(SCENARIOS))
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))

@@ -47,7 +47,7 @@ module corr_top
 
     // Feedback arrival is counted from the core cycle of fb_sample_valid, less the
     // crossing latency from the feedback pins; a sample missing for 1.5 ticks aborts.
-    localparam logic signed [13:0] FB_LATENCY  = 14'sd0;
+    localparam logic signed [13:0] FB_LATENCY  = 14'sd8;
     localparam logic signed [13:0] FB_TIMEOUT  = 14'sd3240;
     localparam logic signed [13:0] TICK_LENGTH = 14'(TICK_CYCLES);
     localparam logic [32:0]        LANE_DELAY  = 33'(lane_delay(CIC_ORDER));
@@ -83,7 +83,7 @@ module corr_top
 
     clk_gate u_gate_arm (
         .clk     (clk),
-        .enable  (arm_accept),
+        .enable  (arm_accept || !rst_n),
         .test_en (test_en),
         .gclk    (arm_gclk)
     );
@@ -109,7 +109,7 @@ module corr_top
 
     clk_gate u_gate_setup (
         .clk     (clk),
-        .enable  (setup_q != 3'd0),
+        .enable  (setup_q != 3'd0 || !rst_n),
         .test_en (test_en),
         .gclk    (setup_gclk)
     );
@@ -334,7 +334,7 @@ module corr_top
 
     clk_gate u_gate_result (
         .clk     (clk),
-        .enable  (result_load),
+        .enable  (result_load || !rst_n),
         .test_en (test_en),
         .gclk    (result_gclk)
     );
@@ -359,7 +359,7 @@ module corr_top
 
         clk_gate u_gate_prev (
             .clk     (clk),
-            .enable  (result_load && carrier_q == 3'(c)),
+            .enable  (result_load && carrier_q == 3'(c) || !rst_n),
             .test_en (test_en),
             .gclk    (prev_gclk)
         );

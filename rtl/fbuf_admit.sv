@@ -317,7 +317,7 @@ module fbuf_admit
 
     clk_gate u_gate (
         .clk     (clk),
-        .enable  (datapath_en),
+        .enable  (datapath_en || !rst_n),
         .test_en (test_en),
         .gclk    (gclk)
     );

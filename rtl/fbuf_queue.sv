@@ -69,28 +69,28 @@ module fbuf_queue (
 
         clk_gate u_count_gate (
             .clk     (clk),
-            .enable  (by_take || by_commit),
+            .enable  (by_take || by_commit || !rst_n),
             .test_en (test_en),
             .gclk    (count_clk)
         );
 
         clk_gate u_remaining_gate (
             .clk     (clk),
-            .enable  (by_take || by_commit || by_load),
+            .enable  (by_take || by_commit || by_load || !rst_n),
             .test_en (test_en),
             .gclk    (remaining_clk)
         );
 
         clk_gate u_read_gate (
             .clk     (clk),
-            .enable  (by_take),
+            .enable  (by_take || !rst_n),
             .test_en (test_en),
             .gclk    (read_clk)
         );
 
         clk_gate u_write_gate (
             .clk     (clk),
-            .enable  (by_commit),
+            .enable  (by_commit || !rst_n),
             .test_en (test_en),
             .gclk    (write_clk)
         );

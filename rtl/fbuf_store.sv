@@ -249,7 +249,7 @@ module fbuf_store (
     // frame context and merge registers, clocked while a frame is stored
     clk_gate u_gate (
         .clk     (clk),
-        .enable  (commit || (state_q != IDLE) || pending_q),
+        .enable  (commit || (state_q != IDLE) || pending_q || !rst_n),
         .test_en (test_en),
         .gclk    (gclk)
     );

@@ -51,35 +51,35 @@ module lane_fir
     // clock gates
     clk_gate u_load_gate (
         .clk     (clk),
-        .enable  (lane_load),
+        .enable  (lane_load || !rst_n),
         .test_en (test_en),
         .gclk    (load_clk)
     );
 
     clk_gate u_history_gate (
         .clk     (clk),
-        .enable  (tick),
+        .enable  (tick || !rst_n),
         .test_en (test_en),
         .gclk    (history_clk)
     );
 
     clk_gate u_fir_gate (
         .clk     (clk),
-        .enable  (fir_enable),
+        .enable  (fir_enable || !rst_n),
         .test_en (test_en),
         .gclk    (fir_clk)
     );
 
     clk_gate u_i_done_gate (
         .clk     (clk),
-        .enable  (fir_i_done),
+        .enable  (fir_i_done || !rst_n),
         .test_en (test_en),
         .gclk    (i_done_clk)
     );
 
     clk_gate u_q_done_gate (
         .clk     (clk),
-        .enable  (fir_q_done),
+        .enable  (fir_q_done || !rst_n),
         .test_en (test_en),
         .gclk    (q_done_clk)
     );

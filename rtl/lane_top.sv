@@ -80,7 +80,7 @@ module lane_top
     // combs, once per tick
     clk_gate u_comb_gate (
         .clk     (clk),
-        .enable  (comb_enable),
+        .enable  (comb_enable || !rst_n),
         .test_en (test_en),
         .gclk    (comb_clk)
     );
@@ -109,7 +109,7 @@ module lane_top
     for (genvar s = 0; s < 4; s++) begin : g_segment
         clk_gate u_gate (
             .clk     (clk),
-            .enable  (segment_enable[s]),
+            .enable  (segment_enable[s] || !rst_n),
             .test_en (test_en),
             .gclk    (segment_clk[s])
         );

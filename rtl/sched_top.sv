@@ -284,7 +284,7 @@ module sched_top
     // arithmetic registers, clocked only while a step runs
     clk_gate u_gate (
         .clk     (clk),
-        .enable  (step_q != 5'd0),
+        .enable  (step_q != 5'd0 || !rst_n),
         .test_en (test_en),
         .gclk    (gclk)
     );
@@ -379,7 +379,7 @@ module sched_top
     // carrier state, changed by commands and stream ends
     clk_gate u_status_gate (
         .clk     (clk),
-        .enable  (cmd_q || eng_end),
+        .enable  (cmd_q || eng_end || !rst_n),
         .test_en (test_en),
         .gclk    (status_clk)
     );

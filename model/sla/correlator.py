@@ -30,7 +30,7 @@ WEAK_LIMIT = 1        # flat when the peak is below 2^-WEAK_LIMIT of full correl
 # tau conversion, 2^-15 core cycles to 2^-32 s
 TAU_SCALE = 106050    # round(2^43 / 82.944e6)
 TAU_SHIFT = 26
-FB_LATENCY = 0
+FB_LATENCY = 8
 
 FLAG_ACCEPTED = 1
 FLAG_EDGE = 2

@@ -1,0 +1,102 @@
+# cleburne_sla flow: ORFS synthesis, then the project's own stages
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(PROJECT_ROOT)/build/flow
+NUM_CORES ?= 8
+
+KIT_DIR = $(BUILD_DIR)/kit
+ORFS_DIR = $(BUILD_DIR)/orfs
+STAMPS = $(BUILD_DIR)/stamps
+LOGS = $(BUILD_DIR)/logs
+REPORTS = $(BUILD_DIR)/reports
+FLOW = $(PROJECT_ROOT)/flow
+STAMP = python3 $(PROJECT_ROOT)/scripts/flow_stamp.py
+
+# Sources from the design description, unless given on the command line
+RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+
+export PROJECT_ROOT BUILD_DIR KIT_DIR NUM_CORES REPORTS
+
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_FILES = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef $(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
+SDC_FILES = $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc $(PROJECT_ROOT)/constraints/interface.sdc
+COMMON = $(FLOW)/settings.tcl $(FLOW)/open.tcl
+TIMED = $(FLOW)/constraints.tcl $(SDC_FILES)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW)/config.mk \
+       WORK_HOME=$(ORFS_DIR) PROJECT_ROOT=$(PROJECT_ROOT) KIT_DIR=$(KIT_DIR) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(NUM_CORES)
+ORFS_RESULTS = $(ORFS_DIR)/results/sky130hd/cleburne_sla/base
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: kit synth floorplan place timing check check-fails clean FORCE
+.DEFAULT_GOAL := place
+
+kit: $(KIT_FILES)
+synth: $(BUILD_DIR)/1_synth.odb
+floorplan: $(BUILD_DIR)/2_6_scan.odb
+place: $(BUILD_DIR)/3_3_place.odb
+timing: $(REPORTS)/3_timing_func.txt $(REPORTS)/3_timing_shift.txt
+
+# Copy the SRAM views. The Liberty copy drops the 0.04 ns slew limit on address and mask
+# pins, which stops repair at ss, and the LEF copy gives every input an antenna gate area.
+$(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Synthesis by ORFS
+$(STAMPS)/1_synth: FORCE | $(KIT_FILES)
+	@$(STAMP) $@ $(RTL_FILES) $(FLOW)/config.mk $(KIT_FILES)
+
+$(BUILD_DIR)/1_synth.odb: $(STAMPS)/1_synth
+	mkdir -p $(LOGS)
+	$(ORFS) clean_synth
+	$(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
+
+# Own stages: each reads the database before it
+define stage
+$(STAMPS)/$(1): $(BUILD_DIR)/$(2).odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(2).odb $(FLOW)/$(3).tcl $(COMMON) $(4)
+
+$(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1)
+	mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(BUILD_DIR)/$(2).odb OUTPUT_DB=$$@ $(OPENROAD) -log $(LOGS)/$(1).log $(FLOW)/$(3).tcl
+endef
+
+$(eval $(call stage,2_1_floorplan,1_synth,floorplan))
+$(eval $(call stage,2_2_macros,2_1_floorplan,macros))
+$(eval $(call stage,2_3_pins,2_2_macros,pins))
+$(eval $(call stage,2_4_taps,2_3_pins,taps))
+$(eval $(call stage,2_5_grid,2_4_taps,grid))
+$(eval $(call stage,2_6_scan,2_5_grid,scan_replace))
+$(eval $(call stage,3_1_global,2_6_scan,global_place,$(TIMED)))
+$(eval $(call stage,3_2_stitch,3_1_global,scan_stitch))
+$(eval $(call stage,3_3_place,3_2_stitch,detail_place,$(TIMED)))
+
+# Timing at ss and ff after placement, in each mode
+$(REPORTS)/3_timing_%.txt: $(BUILD_DIR)/3_3_place.odb $(FLOW)/timing.tcl $(COMMON) $(TIMED)
+	mkdir -p $(LOGS) $(REPORTS)
+	MODE=$* INPUT_DB=$< $(OPENROAD) -log $(LOGS)/3_timing_$*.log $(FLOW)/timing.tcl
+	@test -s $@
+
+# Floorplan and scan targets on the placed database, and once on settings that must fail
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/check_floorplan.py
+check: $(BUILD_DIR)/3_3_place.odb
+	$(CHECK_FLOORPLAN) $< | tee $(REPORTS)/check_floorplan.txt
+
+check-fails: $(BUILD_DIR)/3_3_place.odb
+	! $(CHECK_FLOORPLAN) $< --settings $(PROJECT_ROOT)/tests/cases/floorplan_bad_settings.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,170 @@
+# Global placement
+
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] constraints.tcl]
+
+set core [$block getCoreArea]
+set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc microns {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+proc macro_box {block pattern} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { return [$inst getBBox] }
+    }
+    error "global_place: no macro matches $pattern"
+}
+
+# Keep the through-bus corridor free of other logic, full width on the core's middle
+set half [microns [expr {$corridor_height / 2.0}]]
+set corridor [odb::dbBlockage_create $block [$core xMin] [expr {$core_middle_y - $half}] [$core xMax] [expr {$core_middle_y + $half}]]
+$corridor setSoft
+
+# Keep the gap between the correlator SRAMs for the clock trunk
+set reference [macro_box $block *u_corr.u_cr_ref.u_macro]
+set feedback [macro_box $block *u_corr.u_cr_fb.u_macro]
+set gap [odb::dbBlockage_create $block [$reference xMax] [$reference yMin] [$feedback xMin] [$core yMax]]
+$gap setSoft
+
+# Record the occupied sites of each row, taps included
+set rows {}
+set occupied {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set rows [lsort -integer -index 0 $rows]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Put an instance on the free site nearest to x y and hold it there through global placement
+proc place_near {inst x y} {
+    global rows occupied
+    set width [[$inst getMaster] getWidth]
+    set candidates {}
+    foreach row $rows {
+        lassign $row row_y row_left row_right orient site
+        if {$x < $row_left || $x > $row_right} continue
+        lappend candidates [list [expr {abs($row_y - $y)}] {*}$row]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate - row_y row_left row_right orient site
+        set start [expr {$row_left + (($x - $row_left) / $site) * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+            foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                set right [expr {$left + $width}]
+                if {$left < $row_left || $right > $row_right} continue
+                set free 1
+                if {[dict exists $occupied $row_y]} {
+                    foreach span [dict get $occupied $row_y] {
+                        if {$left < [lindex $span 1] && $right > [lindex $span 0]} { set free 0; break }
+                    }
+                }
+                if {!$free} continue
+                $inst setOrient $orient
+                $inst setLocation $left $row_y
+                $inst setPlacementStatus FIRM
+                dict lappend occupied $row_y [list $left $right]
+                return
+            }
+        }
+    }
+    error "global_place: no free site near [$inst getName]"
+}
+
+# The database keeps Verilog's escapes in names, as in g_lane\\[0\\]
+proc instances_under {block prefix} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} { lappend found $inst }
+    }
+    if {![llength $found]} { error "global_place: nothing under $prefix" }
+    return $found
+}
+
+# Find the port pin that a register pin reaches, directly or through buffers
+proc port_pin {inst pin} {
+    set nets [list [[$inst findITerm $pin] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach bterm [$net getBTerms] {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                if {$other eq $inst || ![string match *buf* [[$other getMaster] getName]]} continue
+                foreach buffer_pin [$other getITerms] {
+                    if {[$buffer_pin getSigType] eq "SIGNAL" && [$buffer_pin getNet] ne $net} { lappend next [$buffer_pin getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return {}
+}
+
+# Put each lane output register just inside the core, under its own pin
+set inside [microns $lane_register_inset]
+set placed 0
+for {set lane 0} {$lane < 8} {incr lane} {
+    foreach inst [instances_under $block "g_lane\[$lane\].u_lane.u_out."] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set pin [port_pin $inst Q]
+        if {$pin eq ""} { error "global_place: [$inst getName] drives no lane pin" }
+        place_near $inst [lindex $pin 0] [expr {[$core yMin] + $inside}]
+        incr placed
+    }
+}
+puts "global_place: $placed lane output registers placed"
+
+# Put through-bus stage A beside its west pin and stage B beside its east pin
+set inside [microns $thru_register_inset]
+foreach {prefix pin_name edge} {u_thru.stage_a_q D west u_thru.stage_b_q Q east} {
+    set placed 0
+    foreach inst [instances_under $block $prefix] {
+        set pin [port_pin $inst $pin_name]
+        if {$pin eq ""} { error "global_place: [$inst getName] reaches no through-bus pin" }
+        set x [expr {$edge eq "west" ? [$core xMin] + $inside : [$core xMax] - $inside - [[$inst getMaster] getWidth]}]
+        place_near $inst $x [lindex $pin 1]
+        incr placed
+    }
+    puts "global_place: $placed $prefix registers placed at the $edge edge"
+}
+
+# Put each SRAM read capture register just outside the data edge, beside its pin
+set outside [microns [expr {$macro_halo + 2.0}]]
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] - x y
+        set below [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
+        set target [expr {$below ? [$box yMin] - $outside : [$box yMax] + $outside}]
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {![$load isInputSignal] || ![string match *__sdf* [[$flop getMaster] getName]]} continue
+            place_near $flop $x $target
+            incr placed
+        }
+    }
+}
+puts "global_place: $placed SRAM read capture registers placed"
+
+# Place the rest, then free the held registers for legalization and repair
+global_placement -density $place_density -timing_driven
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+
+write_db $::env(OUTPUT_DB)
