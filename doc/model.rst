@@ -10,7 +10,7 @@ The model checks its own properties with pytest. From the repository root you ru
 
     python3 -m pytest -v -s -p no:cacheprovider model/test_model.py
 
-The run takes about 25 seconds and prints a line of figures for most tests. The tests compare the model's constants and delays with ``rtl/sla_pkg.sv`` and with the group delay table of the specification, and check the following properties.
+The run takes about 20 seconds and prints a line of figures for most tests. The tests compare the model's constants and delays with ``rtl/sla_pkg.sv`` and with the group delay table of the specification, and check the following properties.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +35,27 @@ The run takes about 25 seconds and prints a line of figures for most tests. The 
      - identical for orders 3, 4 and 5, inputs at full scale
    * - 500 ticks of eight carriers at order 5
      - about 0.5 s
+   * - ``now`` of the admission rules
+     - the ToD two cycles after the header, checked at both edges of the 800 ms limit and of the frame end
+   * - A head descriptor retired just before or just after the commit
+     - the sixth frame is admitted only when the retire comes first
+   * - Last dibit word stored one cycle too late for the snapshot
+     - the time match moves one tick later and the stream joins at sample 1
+   * - B of every slot
+     - ``tick_time + 2 * span`` of the period before, zero in period 0
+   * - A ToD step just after cycle 2048
+     - the position moves two periods later, by 38 samples for 1 ms
+   * - ``OFFSET`` written in the snapshot cycle and one cycle after it
+     - taken in that period, and in the next period
+   * - Carrier 0 in period 0
+     - no command, the lane repeats its previous (zero) sample
+   * - 1PPS error at the window's edges, consistent rejects across the 2^31 wrap, ``TOD_FRACTION`` or ``GPS_SECOND`` written in the cycle of a load
+     - as in the time base rules of :doc:`specification`
 
 Block driver
 ------------
 
-You drive the whole transmit path through ``sla.Block``. Cycles count core cycles from 0, the first cycle after the core reset is released, in which ``tick_count`` is 0. Tick k is cycle 2160k. You schedule the inputs, run a number of ticks and read the results. You can run again after scheduling more inputs, as long as each new input lies after the cycles already simulated.
+You drive the whole transmit path through ``sla.Block``. Cycles count core cycles from 0, the first cycle after the core reset is released, in which ``tick_count`` is 0. Tick k is cycle 2160k. You schedule the inputs, run a number of ticks and read the results. The CIC order defaults to 3, as in the RTL. You can run again after scheduling more inputs, as long as each new input lies after the cycles already simulated.
 
 .. code-block:: python
 
@@ -66,8 +82,8 @@ You drive the whole transmit path through ``sla.Block``. Cycles count core cycle
      - A 1PPS edge that the first synchronizer flip-flop samples high at the start of ``cycle``. The loaded value is in place from ``cycle + 3``.
    * - ``write(cycle, register, value)``
      - A register write in place from ``cycle``, by name (``TRIM_3``) or address. ``CARRIER_STATUS_c`` clears its counts.
-   * - ``send_frame(cycle, carrier, ts, dibits)``
-     - A frame whose header word is accepted in ``cycle``. It is decided at ``cycle + admit_latency``.
+   * - ``send_frame(cycle, carrier, ts, dibits, last_word=None)``
+     - A frame whose header word is accepted in ``cycle`` and whose last dibit word is accepted in ``last_word``. It returns the cycle in which the queue state is taken.
    * - ``run(ticks)``
      - Simulates the next tick periods and the lanes over the same ticks.
 
@@ -87,13 +103,18 @@ You drive the whole transmit path through ``sla.Block``. Cycles count core cycle
    * - ``streams(carrier)``, ``time_matches(carrier)``
      - Each stream with its timestamp, time match tick, start index and fraction, modulation, end tick and symbol count.
    * - ``decisions``, ``drops(carrier)``, ``admits(carrier)``, ``carrier_status(carrier, cycle)``
-     - Every admission decision with its cycle and reason, and the counts.
+     - Every admission decision with its cycle, ``now`` and reason, and the counts.
    * - ``trace[carrier]``
-     - Per tick period the op, state, applied adjustment, d, I, mu, n_e, sample and dibit requests.
+     - Per tick period the op, state, applied adjustment, d, I, mu, n_e, sample, dibit requests, snapshot cycle and B.
    * - ``tod(cycle)``, ``time_status(cycle)``, ``increment(cycle)``, ``timebase.records``
      - The time base during a simulated cycle, and the outcome of every 1PPS edge.
 
-Three constants of the model depend on the RTL's pipelines and are parameters of ``Block``.
+Timing of the transmit control
+------------------------------
+
+The model follows the transmit control as it is built. In tick period k the scheduler forms B = ``tick_time + 2 * span`` at cycle 2048 from that period's tick_time and span, and uses it for every position of period k + 1. B is zero in period 0. The scheduler takes carrier c's ``OFFSET``, ``TRIM``, ``MODULATION`` bit and head descriptor 64 cycles before the carrier's slot, which for carrier 0 is cycle 2096 of the previous period. Carrier 0 therefore gets no command in period 0, and its lane takes its previous sample again, which is zero after reset. A write in the snapshot cycle is taken, and one a cycle later waits for the next period.
+
+Frame admission is split in two. The time rules (time valid, 800 ms ahead, frame ended) use ``now``, the ToD two cycles after the header word is accepted. The room, descriptor and continuation conditions use the queue as it stands ``commit_latency`` cycles after the header. A new descriptor at the head of its queue stays hidden from the scheduler until ``store_latency`` cycles after the frame's last dibit word is accepted, so a new stream takes its time match only after its first frame has been stored. The engine takes all of a slot's dibits ``engine_offset`` cycles into the slot, and a take comes before a commit in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -102,16 +123,28 @@ Three constants of the model depend on the RTL's pipelines and are parameters of
      - Default
      - Meaning
    * - ``admit_latency``
-     - 4
-     - Cycles from the acceptance of a header word to the decision cycle whose ToD is ``now``.
-   * - ``slot_offset``
-     - 0
-     - Cycle within carrier c's slot at which the scheduler takes that carrier's registers and queue, and the engine takes its dibits. A take comes before a frame decided in the same cycle.
+     - 2
+     - Cycles from the acceptance of a header word to the cycle whose ToD is ``now`` and whose time valid flag is used.
+   * - ``commit_latency``
+     - 30
+     - Cycles from the acceptance of a header word to the cycle in which the queue state is taken. The count pulse follows two cycles later.
+   * - ``store_latency``
+     - 2
+     - Cycles from the acceptance of a frame's last dibit word to the first snapshot that sees its new head descriptor.
+   * - ``engine_offset``
+     - 8
+     - Cycle within carrier c's slot at which the engine takes its dibits, 0 to 191.
    * - ``txclk_first_rise``
      - 2
      - First cycle after reset in which txclk is high. It must be 2 modulo 4 so that the first rising edge carries beat 0.
 
-A test whose outcome depends on these values, for example a header decided in the slot of a carrier whose queue is nearly full, should be avoided until they are set from the RTL.
+Without ``last_word`` the model assumes that the dibit words follow as fast as the writer stores them, and takes ``cycle + commit_latency + 7 + 2 * max(W, 3)`` for a frame of W dibit words. You should pass the real cycle when the time match depends on it.
+
+The RTL takes the queue state 21 to 39 cycles after the header: 21 when the carrier's queue is empty, about 34 when it must read the tail descriptor, and later when the engine holds the SRAM port. The engine also spreads a start's dibit requests over about 60 cycles from the slot start, and the store ends 4 to 5 cycles after the last dibit word. A testbench that compares the RTL with the model must therefore keep frames away from these edges:
+
+- No dibit take, skip or retire of the frame's carrier falls between 21 and 40 cycles after its header. While the carrier streams or starts, the header must not lie between 40 cycles before and 40 cycles after the start of the carrier's slot.
+- The frame's last dibit word is accepted at least 8 cycles before, or after, the snapshot in which its stream would make its time match.
+- A register write lies at least 40 cycles away from every snapshot of the carriers it affects.
 
 Parts
 -----
@@ -126,9 +159,9 @@ You can also use the parts on their own, for example in a unit testbench.
    * - ``TimeBase``
      - Accumulator, increment, 1PPS accept, reject and re-acquisition, tick_time and span per tick.
    * - ``CarrierQueue``, ``continues``, ``frame_words``
-     - Admission rules, descriptors and dibit ring of one carrier, the continuation test, and the 64-bit frame words of a frame.
-   * - ``position``
-     - d, I and mu from tick_time, span and the launch time.
+     - Admission rules of one carrier (``screen`` for the time rules, ``commit`` for the queue rules), its descriptors and dibit ring, the continuation test, and the 64-bit frame words of a frame.
+   * - ``position``, ``predicted_base``
+     - d, I and mu from B and the launch time, and B from tick_time and span.
    * - ``CarrierEngine``, ``ListSource``
      - Engine state of one carrier with the ops idle, start and run, fed from a dibit list. It records every generated sample and dibit request.
    * - ``farrow``, ``sine``, ``cosine``

@@ -27,7 +27,7 @@ Sizes and rates
      - 20.736 Msps, one sample every 4 core cycles
      - 2160 / 4 = 540 samples per tick
    * - CIC interpolation
-     - by 540, order ``CIC_ORDER`` (3 to 5, default 4)
+     - by 540, order ``CIC_ORDER`` (3 to 5, default 3, chosen at the first synthesis)
      -
    * - Frame store per carrier
      - 240 words of 16 dibits, 3,840 dibits
@@ -101,7 +101,7 @@ Here ``acc`` is the value that the load replaces, the value that the accumulator
 2. If the time is valid and ``|e| <= PPS_WINDOW``, the edge is accepted: ``acc = {S, 32'd0, 24'd0} + PPS_LATENCY * inc``, where S is the whole second nearest the ToD (``acc[87:56] + acc[55]``), and ``inc = inc - clamp(e >>> 2, -65536, 65535)``. The accept count increases.
 3. Otherwise the edge is rejected and counted. Two rejected edges are consistent when ``frac - frac_prev``, taken modulo 2^32 as a signed value, lies within ``PPS_WINDOW``. A consistent edge increases the consecutive-reject count, and any other rejected edge restarts it at 1. When it reaches ``PPS_REACQUIRE`` (reset value 3), the edge re-acquires as in step 2 without changing ``inc``, and the count clears. A re-acquiring edge uses ``GPS_SECOND`` as S if a second is pending, and clears the pending flag. It counts as rejected. An accepted edge also clears the count, and an acquiring edge counts as neither accepted nor rejected.
 
-A missing edge changes nothing, and the ToD runs on at the last increment. Software can also set the time without 1PPS: a write to ``TOD_FRACTION`` loads ``acc = {TOD_SECONDS written, fraction, 24'd0}`` and makes the time valid, so the site controller can set the time from another source. A ``TOD_FRACTION`` write in the cycle of a 1PPS load wins, and the edge is counted as it was decided. Writing ``GPS_SECOND`` while the time is valid only stores the value, which the next re-acquisition uses as S in place of the nearest second. Until the time is valid every frame is dropped and counted.
+A missing edge changes nothing, and the ToD runs on at the last increment. Software can also set the time without 1PPS: a write to ``TOD_FRACTION`` loads ``acc = {TOD_SECONDS written, fraction, 24'd0}`` and makes the time valid, so the site controller can set the time from another source. A ``TOD_FRACTION`` write in the cycle of a 1PPS load wins, and the edge is counted, and an accepted edge still corrects ``inc``, as it was decided. A write to ``GPS_SECOND`` in the cycle of an accepted or rejected edge clears the counts, and the edge is then counted. Writing ``GPS_SECOND`` while the time is valid only stores the value, which the next re-acquisition uses as S in place of the nearest second. Until the time is valid every frame is dropped and counted.
 
 A free-running tick counter counts core cycles 0 to 2159 and starts at 0 in the first cycle after the core reset is released. The cycle in which it is 0 is a tick. At each tick the time base latches ``tick_time = acc[87:24]`` and ``span = (2160 * inc) >> 24``, both valid from the cycle after the tick. The predicted time of the next tick is ``tick_time + span``.
 
@@ -150,14 +150,14 @@ Launch scheduler
 
 For carrier c the scheduler holds the stream timestamp ``ts`` and the applied adjustment ``adj_c``, a signed 32-bit value that follows the target ``offset_c - trim_c`` (``OFFSET`` and ``TRIM`` registers, saturated to 32 bits). While the carrier is idle or waiting, and at the time match, ``adj_c`` is loaded with the target whole. While a stream runs it moves toward the target by at most ``ADJ_SLEW = 1747`` units (1/64 sample) per tick, so a trim or offset change never makes the live stream jump.
 
-The effective launch time is ``L = ts + adj_c - G``, where G is the transmit path's group delay (below). In the lane window of tick period k-1 the scheduler forms ``B = tick_time + 2 * span`` from that period's tick_time and span, the predicted time of tick k+1. B is zero in the first tick period after core reset. The scheduler takes carrier c's ``OFFSET``, ``TRIM`` and ``MODULATION`` bit and its head descriptor at cycle 256c - 64 of the tick period (for carrier 0, cycle 2096 of period k-1). Each tick it updates the applied adjustment first, and then computes the position for tick k+1 with the updated value::
+The effective launch time is ``L = ts + adj_c - G``, where G is the transmit path's group delay (below). In the lane window of tick period k-1 the scheduler forms ``B = tick_time + 2 * span`` from that period's tick_time and span, the predicted time of tick k+1. B is zero in the first tick period after core reset. The scheduler takes carrier c's ``OFFSET``, ``TRIM`` and ``MODULATION`` bit and its head descriptor within 40 cycles after cycle 256c - 64 of the tick period (for carrier 0, cycle 2096 of period k-1), so a register write that must take effect in a given tick should lie at least 40 cycles away from that cycle. Each tick it updates the applied adjustment first, and then computes the position for tick k+1 with the updated value::
 
     d  = B - L                         (64-bit, two's complement)
     P  = d * 38400                     (shift and add: d<<15 + d<<12 + d<<10 + d<<9)
     I  = P >>> 32                      (stream sample index, signed)
     mu = P[31:16]                      (fraction, 16 bits)
 
-``d`` is saturated to 40 bits before the multiplication. A waiting stream makes its time match at the first tick for which I is not negative. That tick is the time match. If I is 0 the stream starts on time. If I is greater than 0 the frame is late and joins in progress at sample I. If it has already ended (I - 1 > 8D + 48), the start skips past the descriptor's end, which retires it, writes a zero sample and ends the stream in the same slot. A new stream takes its time match only after its first frame has been stored.
+``d`` is saturated to 40 bits before the multiplication. A waiting stream makes its time match at the first tick for which I is not negative. That tick is the time match. If I is 0 the stream starts on time. If I is greater than 0 the frame is late and joins in progress at sample I. If it has already ended (I - 1 > 8D + 48), the start skips past the descriptor's end, which retires it, writes a zero sample and ends the stream in the same slot. A new stream takes its time match only after its first frame has been stored, which is 4 to 8 cycles after its last dibit word is accepted, depending on the SRAM port's other traffic.
 
 Group delay
 ~~~~~~~~~~~

@@ -535,3 +535,223 @@ def test_pin_format_and_standalone_lane():
     assert np.array_equal(v_i, lane_i) and np.array_equal(v_q, lane_q)
     assert np.array_equal(alone_data, data) and np.array_equal(alone_clock, txclk)
     report(f"peak sample {t} leaves in cycle {first} as {data[first:first + 4].tolist()}")
+
+
+# frame buffer and scheduler timing
+def test_admission_now_is_two_cycles_after_header():
+    block = started_block(4, seconds=310)
+    header = 5000
+    block.run(1)
+    now = block.tod(header + constants.ADMIT_LATENCY)
+    count = 64
+    frames = [
+        (now + constants.AHEAD_LIMIT, "new stream"),
+        (now + constants.AHEAD_LIMIT + 1, "too far ahead"),
+        (now - count * constants.SYMBOL_UNITS, "new stream"),
+        (now - count * constants.SYMBOL_UNITS - 1, "ended"),
+    ]
+    for carrier, (ts, _) in enumerate(frames):
+        block.send_frame(header + 200 * carrier, carrier, ts + 200 * carrier * block.timebase.inc(0) // 2 ** 24,
+                         [1] * count)
+    block.run(2)
+    for carrier, (ts, expected) in enumerate(frames):
+        decision, = [d for d in block.decisions if d.carrier == carrier]
+        report(f"carrier {carrier}: ts - now = {sla.constants.signed(decision.ts - decision.now, 64)}, {decision.reason}")
+        assert decision.now == block.tod(header + 200 * carrier + 2)
+        assert decision.cycle == header + 200 * carrier + constants.COMMIT_LATENCY
+        assert decision.reason == expected
+
+
+def test_queue_room_is_taken_at_commit():
+    now = 300 << 32
+    soon = now + SECOND // 100
+
+    def build(header=None):
+        block = started_block(4, seconds=300)
+        for n in range(5):
+            block.send_frame(100 + 100 * n, 3, soon + n * SECOND // 50, [2] * 10)
+        if header is not None:
+            block.send_frame(header, 3, soon + 5 * SECOND // 50, [2] * 10)
+        block.run(600)
+        return block
+
+    reference = build()
+    retire = next(r for r in reference.trace[3] if (0, None) in r.requests)
+    take = retire.cycle + constants.ENGINE_OFFSET
+    outcomes = {}
+    for header in (take - constants.COMMIT_LATENCY - 1, take - constants.COMMIT_LATENCY):
+        decision = build(header).decisions[-1]
+        outcomes[header - take] = decision.reason
+    report(f"head retired in cycle {take}; header offsets and outcomes {outcomes}")
+    assert list(outcomes.values()) == ["no descriptor", "new stream"]
+
+
+def test_time_match_waits_for_stored_frame():
+    ts = frame_time(320, 0.004)
+    dibits = random_dibits(80, 91)
+
+    def build(last_word):
+        block = started_block(4, seconds=320)
+        block.send_frame(1000, 4, ts, dibits, last_word=last_word)
+        block.run(250)
+        return block
+
+    reference = build(1200)
+    stream, = reference.streams(4)
+    snapshot = reference.trace[4][stream.time_match - 1].snapshot
+    assert stream.index == 0
+
+    latest = build(snapshot - constants.STORE_LATENCY)
+    hidden = build(snapshot - constants.STORE_LATENCY + 1)
+    on_time, = latest.streams(4)
+    late, = hidden.streams(4)
+    report(f"snapshot in cycle {snapshot}: stored in time gives tick {on_time.time_match} index "
+           f"{on_time.index}, one cycle later gives tick {late.time_match} index {late.index}")
+    assert (on_time.time_match, on_time.index) == (stream.time_match, 0)
+    assert (late.time_match, late.index) == (stream.time_match + 1, 1)
+    assert hidden.trace[4][stream.time_match - 1].state == sla.WAITING
+
+
+def test_position_base_is_from_the_period_before():
+    block = started_block(4, seconds=330, modulation=0b100)
+    block.write(0, "OFFSET_2", 7777)
+    block.write(0, "TRIM_2", -2222)
+    ts = frame_time(330, 0.003)
+    block.send_frame(100, 2, ts, random_dibits(300, 93))
+    block.send_frame(300, 7, ts, random_dibits(300, 94), last_word=600)
+    block.run(300)
+    for carrier in range(8):
+        for k, record in enumerate(block.trace[carrier]):
+            if carrier == 0 and k == 0:
+                assert record.op == "none"
+                continue
+            expected = 0 if k == 0 else sla.scheduler.predicted_base(*block.tick_times[k - 1])
+            assert record.base == expected
+            assert record.snapshot == k * 2160 + 256 * carrier - 64
+    first = block.trace[7][0]
+    assert first.op == "idle" and first.state == sla.WAITING and first.distance == -(1 << 39)
+    for record in block.trace[2]:
+        if record.distance is not None:
+            launch = sla.scheduler.launch_time(ts, record.adjustment, block.group_delay)
+            assert record.distance == constants.saturate(constants.signed(record.base - launch, 64), 40)
+    report(f"B of period 0 is 0, period 1 uses {block.trace[1][1].base:#x}")
+
+
+def test_time_step_reaches_position_one_period_later():
+    ts = frame_time(340, 0.003)
+    step_period = 200
+    indices = {}
+    for step in (False, True):
+        block = started_block(4, seconds=340)
+        block.send_frame(100, 2, ts, random_dibits(600, 95))
+        block.run(step_period)
+        if step:
+            cycle = step_period * 2160 + 2100
+            block.set_time(cycle, 340, (block.tod(0) + cycle * constants.INC_NOM // 2 ** 24 + SECOND // 1000) & 0xFFFF_FFFF)
+        block.run(20)
+        indices[step] = [r.index for r in block.trace[2]]
+    same = [indices[False][k] == indices[True][k] for k in range(step_period, step_period + 4)]
+    jump = indices[True][step_period + 2] - indices[True][step_period + 1]
+    report(f"ToD step in cycle 2100 of period {step_period}: periods unchanged {same}, then I jumps by {jump}")
+    assert same == [True, True, False, False]
+    assert 37 <= jump <= 40
+
+
+def test_registers_taken_64_cycles_before_slot():
+    k = 10
+    for carrier in (0, 5):
+        snapshot = k * 2160 + 256 * carrier - 64
+        seen = []
+        for cycle in (snapshot, snapshot + 1):
+            block = started_block(4, seconds=350)
+            block.write(cycle, f"OFFSET_{carrier}", 4321)
+            block.run(k + 2)
+            seen.append((block.trace[carrier][k].adjustment, block.trace[carrier][k + 1].adjustment))
+        report(f"carrier {carrier}: OFFSET written at the snapshot {seen[0]}, one cycle later {seen[1]}")
+        assert seen == [(4321, 4321), (0, 4321)]
+
+
+def test_lane_repeats_sample_without_command():
+    block = started_block(4, seconds=360)
+    block.run(4)
+    first = [block.trace[carrier][0].op for carrier in range(8)]
+    report(f"period 0 commands: {first}")
+    assert first == ["none"] + ["idle"] * 7
+    zi, zq = block.lane_input(0)
+    assert zi[1] == zi[0] == 0 and zq[1] == zq[0] == 0
+    assert block.trace[0][0].sample == (0, 0)
+
+
+# time base rules
+def fraction_for(frac, load_cycle):
+    """TOD_FRACTION written at cycle 0 that gives acc[55:24] == frac at load_cycle without the load."""
+    return (frac - ((load_cycle * constants.INC_NOM) >> 24)) & 0xFFFF_FFFF
+
+
+def test_pps_error_compared_exactly_at_window():
+    latency = (3 * constants.INC_NOM) >> 24
+    window = constants.PPS_WINDOW_RESET
+    outcomes = {}
+    for error in (window, window + 1, -window, -window - 1):
+        tb = sla.TimeBase()
+        edge = 1_000_000
+        tb.set_time(0, 20, fraction_for(latency + error, edge + 3))
+        tb.pps(edge)
+        tb.advance(edge + 10)
+        record, = tb.records
+        assert record.error == error
+        outcomes[error] = record.outcome
+    report(f"errors and outcomes {outcomes}")
+    assert list(outcomes.values()) == ["accept", "reject", "accept", "reject"]
+
+
+def test_pps_consistent_rejects_across_wrap():
+    tb = sla.TimeBase()
+    second = 82_944_000
+    edge = 1_000_000
+    tb.set_time(0, 30, fraction_for(0x7FFF_FFFF - 20, edge + 3))
+    for n in range(3):
+        tb.pps(edge + n * (second + 1))
+    tb.advance(edge + 3 * second)
+    fracs = [r.frac for r in tb.records]
+    outcomes = [r.outcome for r in tb.records]
+    report(f"fractions {fracs}: {outcomes}")
+    assert fracs[0] == 0x7FFF_FFFF - 20 and fracs[1] < 0
+    assert outcomes == ["reject", "reject", "reacquire"]
+    assert tb.tod(edge + 2 * (second + 1) + 3) >> 32 == 33
+
+
+def test_tod_write_wins_over_pps_load():
+    tb = sla.TimeBase()
+    tb.set_time(0, 50, 0)
+    edge = 82_944_000 + 500
+    tb.pps(edge)
+    tb.set_time(edge + 3, 77, 0x1234_0000)
+    tb.advance(edge + 10)
+    record, = tb.records
+    report(f"edge {record.outcome} with error {record.error}, ToD {tb.tod(edge + 3):#x}")
+    assert record.outcome == "accept"
+    assert tb.tod(edge + 3) == 77 << 32 | 0x1234_0000
+    assert tb.inc(edge + 3) == record.inc_after != constants.INC_NOM
+    assert tb.status(edge + 3) >> 16 & 0xFF == 1
+
+
+def test_gps_second_write_in_cycle_of_edge():
+    tb = sla.TimeBase()
+    tb.write(100, "GPS_SECOND", 500)
+    tb.pps(1000)
+    tb.write(1003, "GPS_SECOND", 900)
+    tb.advance(2000)
+    assert [r.outcome for r in tb.records] == ["acquire"]
+    assert tb.tod(1003) >> 32 == 500
+    assert tb.status(2000) & 3 == 3
+
+    tb = sla.TimeBase()
+    tb.set_time(0, 60, 0)
+    edge = 82_944_000 + 40_000
+    tb.pps(edge)
+    tb.write(edge + 3, "GPS_SECOND", 61)
+    tb.advance(edge + 10)
+    report(f"edge {tb.records[0].outcome} in the cycle of a GPS_SECOND write: status {tb.status(edge + 10):#x}")
+    assert tb.records[0].outcome == "reject"
+    assert tb.status(edge + 10) >> 8 & 0xFF == 1

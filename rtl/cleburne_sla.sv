@@ -1,6 +1,6 @@
 // cleburne-sla top
 module cleburne_sla #(
-    parameter int CIC_ORDER = 4
+    parameter int CIC_ORDER = 3
 ) (
     // core clock and reset
     input  logic         core_clk,

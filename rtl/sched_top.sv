@@ -289,55 +289,61 @@ module sched_top
         .gclk    (gclk)
     );
 
+    // clear the base during reset, while the gate is open, so that B is zero in the first period
     always_ff @(posedge gclk) begin
-        case (step_q)
-            5'd3, 5'd5: begin
-                w_low_q <= alu_r;
-                sign_q  <= alu_sign;
-            end
-            5'd4: begin
-                m_low_q <= saturated;
-            end
-            5'd6: begin
-                w_low_q <= clamped;
-            end
-            5'd8, 5'd10: begin
-                w_low_q <= alu_r;
-                carry_q <= alu_carry;
-            end
-            5'd9, 5'd11: begin
-                w_high_q <= alu_r;
-            end
-            5'd12: begin
-                if (!fits_40) begin
-                    w_high_q <= w_high_q[31] ? 32'hFFFF_FF80 : 32'h0000_007F;
-                    w_low_q  <= w_high_q[31] ? 32'h0000_0000 : 32'hFFFF_FFFF;
+        if (!rst_n) begin
+            base_low_q  <= 32'd0;
+            base_high_q <= 32'd0;
+        end else begin
+            case (step_q)
+                5'd3, 5'd5: begin
+                    w_low_q <= alu_r;
+                    sign_q  <= alu_sign;
                 end
-            end
-            5'd13, 5'd17: begin
-                m_low_q    <= alu_r;
-                carry_q    <= alu_carry;
-                shift_q[0] <= m_low_q[31];
-            end
-            5'd15: begin
-                m_low_q <= alu_r;
-                carry_q <= alu_carry;
-                shift_q <= m_low_q[31:30];
-            end
-            5'd14, 5'd16, 5'd18: begin
-                m_high_q <= alu_r[14:0];
-            end
-            5'd20, 5'd22: begin
-                base_low_q <= alu_r;
-                carry_q    <= alu_carry;
-            end
-            5'd21, 5'd23: begin
-                base_high_q <= alu_r;
-                carry_q     <= alu_carry;
-            end
-            default: begin
-            end
-        endcase
+                5'd4: begin
+                    m_low_q <= saturated;
+                end
+                5'd6: begin
+                    w_low_q <= clamped;
+                end
+                5'd8, 5'd10: begin
+                    w_low_q <= alu_r;
+                    carry_q <= alu_carry;
+                end
+                5'd9, 5'd11: begin
+                    w_high_q <= alu_r;
+                end
+                5'd12: begin
+                    if (!fits_40) begin
+                        w_high_q <= w_high_q[31] ? 32'hFFFF_FF80 : 32'h0000_007F;
+                        w_low_q  <= w_high_q[31] ? 32'h0000_0000 : 32'hFFFF_FFFF;
+                    end
+                end
+                5'd13, 5'd17: begin
+                    m_low_q    <= alu_r;
+                    carry_q    <= alu_carry;
+                    shift_q[0] <= m_low_q[31];
+                end
+                5'd15: begin
+                    m_low_q <= alu_r;
+                    carry_q <= alu_carry;
+                    shift_q <= m_low_q[31:30];
+                end
+                5'd14, 5'd16, 5'd18: begin
+                    m_high_q <= alu_r[14:0];
+                end
+                5'd20, 5'd22: begin
+                    base_low_q <= alu_r;
+                    carry_q    <= alu_carry;
+                end
+                5'd21, 5'd23: begin
+                    base_high_q <= alu_r;
+                    carry_q     <= alu_carry;
+                end
+                default: begin
+                end
+            endcase
+        end
     end
 
     // decide the slot's operation

@@ -208,10 +208,10 @@ module tbase_pps (
             rejects_q <= 8'd0;
             accepts_q <= 8'd0;
         end else begin
-            if (use_gps) begin
-                pending_q <= 1'b0;
-            end else if (gps_second_wr) begin
+            if (gps_second_wr) begin
                 pending_q <= 1'b1;
+            end else if (use_gps) begin
+                pending_q <= 1'b0;
             end
 
             if (accept_now || reacquire_now) begin

@@ -573,9 +573,9 @@ module cleburne_sla_tb;
 
     // Raise pps_in so that the first synchronizer flip-flop samples it high
     // at the edge that starts the given cycle, and hold it for 40 cycles.
+    // Wait on falling edges: the cycle counter and a rising-edge wait race in the same time step.
     task automatic pps_edge_at(longint at_cycle);
-        wait_cycle(at_cycle - 1);
-        @(negedge core_clk);
+        while (cyc < at_cycle - 1) @(negedge core_clk);
         pps_in = 1'b1;
         repeat (40) @(negedge core_clk);
         pps_in = 1'b0;

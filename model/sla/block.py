@@ -4,16 +4,21 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .constants import (ADMIT_LATENCY, CARRIERS, SLOT_CYCLES, STORE_DIBITS, TICK_CYCLES,
-                        TXCLK_FIRST_RISE, check_order, group_delay, lane_delay, wrap)
+from .constants import (ADMIT_LATENCY, BASE_CYCLE, CARRIERS, CIC_ORDER_DEFAULT, COMMIT_LATENCY, ENGINE_OFFSET,
+                        SLOT_CYCLES, SNAPSHOT_LEAD, STORE_DIBITS, STORE_LATENCY, TICK_CYCLES, TXCLK_FIRST_RISE,
+                        check_order, group_delay, lane_delay, wrap)
 from .engine import CarrierEngine
 from .frames import CarrierQueue
 from .lane import PIN_OFFSET, Lane, pin_stream
 from .registers import RegisterHistory, register_name
-from .scheduler import launch_time, position, slew, target_adjustment
+from .scheduler import launch_time, position, predicted_base, slew, target_adjustment
 from .timebase import TimeBase
 
 IDLE, WAITING, ACTIVE = 0, 1, 2
+
+# order of events in one cycle: the engine's takes come before a commit, and a
+# snapshot sees the commits of its own cycle
+EARLY, ENGINE, COMMIT, SNAPSHOT = 0, 1, 2, 3
 
 
 @dataclass
@@ -21,11 +26,14 @@ class SlotRecord:
     """What the scheduler and engine did for one carrier in one tick period.
 
     ``tick`` is the tick whose lane input sample the slot produced (period tick - 1) and
-    ``cycle`` the slot cycle. ``op`` is idle, start or run. ``distance`` is d after
-    saturation, ``index`` and ``mu`` are I and mu (all None without a stream), ``n_e`` is
-    the stream index after the op, ``state`` the carrier state after the slot (0 idle,
-    1 waiting, 2 active), ``sample`` the lane input sample z[tick] and ``requests`` the
-    dibit port requests of the op (see CarrierEngine).
+    ``cycle`` the slot cycle. ``op`` is idle, start, run, or none when no command was
+    issued (carrier 0 in the first period after reset), in which case the lane takes its
+    previous sample again. ``distance`` is d after saturation, ``index`` and ``mu`` are I
+    and mu (all None without a stream), ``n_e`` is the stream index after the op,
+    ``state`` the carrier state after the slot (0 idle, 1 waiting, 2 active), ``sample``
+    the lane input sample z[tick] and ``requests`` the dibit port requests of the op (see
+    CarrierEngine). ``snapshot`` is the cycle at which the scheduler took the registers
+    and head descriptor, and ``base`` the B it used.
     """
     tick: int
     cycle: int
@@ -38,6 +46,8 @@ class SlotRecord:
     n_e: int
     sample: tuple
     requests: list
+    snapshot: int = None
+    base: int = None
 
 
 @dataclass
@@ -75,24 +85,40 @@ class Block:
     - ``drops(carrier)``, ``admits(carrier)`` and ``decisions``: frame admission.
     - ``trace[carrier]``: a SlotRecord per tick period.
 
-    Lane n carries carrier n. ``admit_latency`` is the number of cycles from the header
-    word's acceptance to the decision cycle whose ToD is ``now``. In tick period k the
-    scheduler takes carrier c's registers (OFFSET, TRIM, MODULATION) and queue at cycle
-    2160k + 256c + ``slot_offset``, and the engine takes its dibits in that cycle, ahead of
-    a frame decided in the same cycle. ``txclk_first_rise`` is the first cycle in which
-    txclk is high after reset (2 mod 4, so that it carries beat 0).
+    Lane n carries carrier n. The timing parameters are cycle counts of the RTL's
+    pipelines:
+
+    - ``admit_latency``: from the header word's acceptance to the cycle whose ToD is
+      ``now`` and whose time valid flag is taken.
+    - ``commit_latency``: from the header word's acceptance to the cycle in which the
+      room, descriptor and continuation conditions are taken (21 to 39 in the RTL).
+    - ``store_latency``: from the acceptance of a frame's last dibit word to the first
+      scheduler snapshot that sees its new head descriptor.
+    - ``engine_offset``: cycle within carrier c's slot at which the engine takes all its
+      dibits, ahead of a frame committed in the same cycle (0 to 191).
+    - ``txclk_first_rise``: first cycle in which txclk is high after reset (2 mod 4, so
+      that it carries beat 0).
+
+    The scheduler takes carrier c's OFFSET, TRIM, MODULATION and head descriptor 64 cycles
+    before the carrier's slot (cycle 2096 of the previous period for carrier 0), and forms
+    B at cycle 2048 of each period. B is zero in period 0, and carrier 0 gets no command
+    in period 0.
     """
 
-    def __init__(self, cic_order=4, admit_latency=ADMIT_LATENCY, txclk_first_rise=TXCLK_FIRST_RISE,
-                 slot_offset=0):
+    def __init__(self, cic_order=CIC_ORDER_DEFAULT, admit_latency=ADMIT_LATENCY, commit_latency=COMMIT_LATENCY,
+                 store_latency=STORE_LATENCY, engine_offset=ENGINE_OFFSET, txclk_first_rise=TXCLK_FIRST_RISE):
         check_order(cic_order)
         if txclk_first_rise % 4 != 2:
             raise ValueError("the first rising txclk edge must carry beat 0 (cycle 2 mod 4)")
+        if not 0 <= admit_latency <= commit_latency:
+            raise ValueError("the queue state is taken after now, so admit_latency <= commit_latency")
+        if not 0 <= engine_offset < SLOT_CYCLES - SNAPSHOT_LEAD:
+            raise ValueError("engine_offset must lie before the next carrier's snapshot")
         self.cic_order = cic_order
         self.admit_latency = admit_latency
-        if not 0 <= slot_offset < SLOT_CYCLES:
-            raise ValueError("slot_offset must lie within the slot")
-        self.slot_offset = slot_offset
+        self.commit_latency = commit_latency
+        self.store_latency = store_latency
+        self.engine_offset = engine_offset
         self.txclk_first_rise = txclk_first_rise
         self.group_delay = group_delay(cic_order)
         self.lane_delay = lane_delay(cic_order)
@@ -105,13 +131,16 @@ class Block:
 
         self.ticks = 0
         self.tick_times = []
+        self.bases = []
         self.decisions = []
         self.trace = [[] for _ in range(CARRIERS)]
         self.stream_log = [[] for _ in range(CARRIERS)]
         self.status_clears = [[] for _ in range(CARRIERS)]
 
-        self._frames = []
+        self._events = []
         self._sequence = 0
+        self._base = 0
+        self._command = [None] * CARRIERS
         self._state = [IDLE] * CARRIERS
         self._adjustment = [0] * CARRIERS
         self._stream_ts = [0] * CARRIERS
@@ -150,32 +179,52 @@ class Block:
             self.status_clears[int(name[-1])].append(cycle)
         self.registers.write(cycle, name, value)
 
-    def send_frame(self, cycle, carrier, ts, dibits):
-        """Frame whose header word is accepted in cycle ``cycle``; decided at cycle + admit_latency.
+    def send_frame(self, cycle, carrier, ts, dibits, last_word=None):
+        """Frame whose header word is accepted in cycle ``cycle``.
 
         ``ts`` is the 64-bit timestamp and ``dibits`` a sequence of values 0 to 3 (the
-        dibit's bit 1 is the higher frame bit). The model assumes the dibit words follow
-        the header closely enough to be stored before the engine needs them.
+        dibit's bit 1 is the higher frame bit). ``now`` is the ToD at cycle + admit_latency
+        and the queue state is taken at cycle + commit_latency. ``last_word`` is the cycle
+        in which the frame's last dibit word is accepted. Without it the words are taken
+        to follow as fast as the writer stores them, which gives
+        cycle + commit_latency + 7 + 2 * max(words, 3) for a frame of ``words`` dibit words.
+        A new head descriptor is seen by the scheduler from last_word + store_latency.
         """
-        decision = cycle + self.admit_latency
-        self._check_cycle(decision)
+        dibits = list(dibits)
+        sample = cycle + self.admit_latency
+        self._check_cycle(sample)
         if not 0 <= carrier < CARRIERS:
             raise ValueError(f"carrier {carrier} is outside 0 to 7")
-        heapq.heappush(self._frames, (decision, self._sequence, carrier, wrap(ts, 64), list(dibits)))
-        self._sequence += 1
+        commit = cycle + self.commit_latency
+        if last_word is None:
+            words = -(-len(dibits) // 32)
+            last_word = commit + 7 + 2 * max(words, 3)
+        frame = {"carrier": carrier, "ts": wrap(ts, 64), "dibits": dibits, "header": cycle,
+                 "commit": commit, "visible": last_word + self.store_latency}
+        self._push(sample, EARLY, "sample", frame)
+        return commit
 
     # simulation
+    def _push(self, cycle, priority, kind, value=None):
+        heapq.heappush(self._events, (cycle, priority, self._sequence, kind, value))
+        self._sequence += 1
+
     def run(self, ticks):
         """Simulate tick periods self.ticks to self.ticks + ticks - 1 and the lanes over those ticks."""
         first = self.ticks
         for k in range(first, first + ticks):
             base = k * TICK_CYCLES
-            self._decide(base)
-            self.tick_times.append(self.timebase.tick(k))
+            self._push(base, EARLY, "tick", k)
+            self._push(base + BASE_CYCLE, EARLY, "base", k)
             for carrier in range(CARRIERS):
-                slot = base + SLOT_CYCLES * carrier + self.slot_offset
-                self._decide(slot)
-                self._slot(k, carrier, slot)
+                self._push(base + SLOT_CYCLES * carrier + self.engine_offset, ENGINE, "engine", (k, carrier))
+                if carrier:
+                    self._push(base + SLOT_CYCLES * carrier - SNAPSHOT_LEAD, SNAPSHOT, "snapshot", (k, carrier))
+            self._push(base + TICK_CYCLES - SNAPSHOT_LEAD, SNAPSHOT, "snapshot", (k + 1, 0))
+
+            while self._events and self._events[0][0] < base + TICK_CYCLES:
+                cycle, _, _, kind, value = heapq.heappop(self._events)
+                self._handle(cycle, kind, value)
         self.ticks += ticks
         self._boundary = self.ticks * TICK_CYCLES
 
@@ -186,51 +235,91 @@ class Block:
                 self._v[carrier][part].append(lane.process(sample[part] for sample in samples))
         return self
 
-    def _decide(self, limit):
-        while self._frames and self._frames[0][0] < limit:
-            cycle, _, carrier, ts, dibits = heapq.heappop(self._frames)
-            now = self.timebase.tod(cycle)
-            valid = self.timebase.time_valid(cycle)
-            self.decisions.append(self.queues[carrier].admit(cycle, ts, dibits, now, valid))
+    def _handle(self, cycle, kind, value):
+        if kind == "tick":
+            self.tick_times.append(self.timebase.tick(value))
+        elif kind == "base":
+            tick_time, span = self.tick_times[value]
+            self._base = predicted_base(tick_time, span)
+            self.bases.append(self._base)
+        elif kind == "sample":
+            value["now"] = self.timebase.tod(cycle)
+            value["valid"] = self.timebase.time_valid(cycle)
+            self._push(value["commit"], COMMIT, "commit", value)
+        elif kind == "commit":
+            queue = self.queues[value["carrier"]]
+            reason = queue.screen(value["ts"], len(value["dibits"]), value["now"], value["valid"])
+            self.decisions.append(queue.commit(cycle, value["ts"], value["dibits"], reason,
+                                               value["visible"], value["now"]))
+        elif kind == "snapshot":
+            self._snapshot(cycle, *value)
+        else:
+            self._slot(cycle, *value)
 
-    def _slot(self, k, carrier, cycle):
-        tick_time, span = self.tick_times[k]
+    def _snapshot(self, cycle, k, carrier):
+        """Registers, head descriptor and position of a carrier for its slot in period k."""
         offset = self.registers.value(f"OFFSET_{carrier}", cycle)
         trim = self.registers.value(f"TRIM_{carrier}", cycle)
         cqpsk = bool(self.registers.value("MODULATION", cycle) >> carrier & 1)
         target = target_adjustment(offset, trim)
         queue = self.queues[carrier]
-        engine = self.engines[carrier]
-        index = mu = distance = None
+        command = {"snapshot": cycle, "base": self._base, "op": "idle", "index": None, "mu": None,
+                   "distance": None, "cqpsk": cqpsk}
 
+        # adjustment first, then the position with it
         if self._state[carrier] == ACTIVE:
             self._adjustment[carrier] = slew(self._adjustment[carrier], target)
-            launch = launch_time(self._stream_ts[carrier], self._adjustment[carrier], self.group_delay)
-            index, mu, distance = position(tick_time, span, launch)
-            sample = engine.run(index, mu)
-            op = "run"
-        elif queue.head() is not None:
-            head = queue.head()
-            self._adjustment[carrier] = target
-            self._stream_ts[carrier] = head.ts
-            launch = launch_time(head.ts, target, self.group_delay)
-            index, mu, distance = position(tick_time, span, launch)
-            if index >= 0:
-                sample = engine.start(index, mu, cqpsk)
-                op = "start"
-                self._state[carrier] = ACTIVE
-                record = StreamRecord(carrier, head.ts, k + 1, index, mu, cqpsk, target)
-                self.stream_log[carrier].append(record)
-                self._current[carrier] = record
-            else:
-                sample = engine.idle()
-                op = "idle"
-                self._state[carrier] = WAITING
+            command["op"] = "run"
         else:
             self._adjustment[carrier] = target
+            head = queue.visible_head(cycle)
+            if head is not None:
+                self._stream_ts[carrier] = head.ts
+                command["op"] = "wait"
+            else:
+                self._state[carrier] = WAITING if queue.head() is not None else IDLE
+        command["adjustment"] = self._adjustment[carrier]
+
+        if command["op"] != "idle":
+            launch = launch_time(self._stream_ts[carrier], self._adjustment[carrier], self.group_delay)
+            index, mu, distance = position(self._base, launch)
+            command.update(index=index, mu=mu, distance=distance)
+            if command["op"] == "wait":
+                if index >= 0:
+                    command["op"] = "start"
+                    self._state[carrier] = ACTIVE
+                else:
+                    command["op"] = "idle"
+                    self._state[carrier] = WAITING
+        self._command[carrier] = command
+
+    def _slot(self, cycle, k, carrier):
+        command = self._command[carrier]
+        self._command[carrier] = None
+        engine = self.engines[carrier]
+        queue = self.queues[carrier]
+        slot = k * TICK_CYCLES + SLOT_CYCLES * carrier
+
+        # no command: the lane takes its previous sample again
+        if command is None:
+            sample = self._z[carrier][-1]
+            self._z[carrier].append(sample)
+            self.trace[carrier].append(SlotRecord(k + 1, slot, "none", self._state[carrier],
+                                                  self._adjustment[carrier], None, None, None, None, sample, []))
+            return
+
+        op = command["op"]
+        index, mu = command["index"], command["mu"]
+        if op == "run":
+            sample = engine.run(index, mu)
+        elif op == "start":
+            sample = engine.start(index, mu, command["cqpsk"])
+            record = StreamRecord(carrier, self._stream_ts[carrier], k + 1, index, mu, command["cqpsk"],
+                                  command["adjustment"])
+            self.stream_log[carrier].append(record)
+            self._current[carrier] = record
+        else:
             sample = engine.idle()
-            op = "idle"
-            self._state[carrier] = IDLE
 
         if op != "idle" and engine.ended:
             record = self._current[carrier]
@@ -239,9 +328,10 @@ class Block:
             self._state[carrier] = WAITING if queue.head() is not None else IDLE
 
         self._z[carrier].append(sample)
-        self.trace[carrier].append(SlotRecord(k + 1, cycle, op, self._state[carrier], self._adjustment[carrier],
-                                              distance, index, mu, engine.n_e if op != "idle" else None, sample,
-                                              list(engine.requests)))
+        self.trace[carrier].append(SlotRecord(k + 1, slot, op, self._state[carrier], command["adjustment"],
+                                              command["distance"], index, mu,
+                                              engine.n_e if op != "idle" else None, sample,
+                                              list(engine.requests), command["snapshot"], command["base"]))
 
     # results
     def lane_output(self, lane):
@@ -280,10 +370,11 @@ class Block:
     def carrier_status(self, carrier, cycle):
         """CARRIER_STATUS_c as read in cycle ``cycle``: the state left by the last slot before
         that cycle, the modulation of the last stream started by then, and the drop and admit
-        counts of decisions since the last write to the register."""
+        counts of decisions since the last write to the register. A decision's count pulse
+        comes two cycles after its queue state is taken."""
         clears = [c for c in self.status_clears[carrier] if c <= cycle]
         since = max(clears) if clears else -1
-        counted = [d for d in self.decisions if d.carrier == carrier and since <= d.cycle <= cycle]
+        counted = [d for d in self.decisions if d.carrier == carrier and since <= d.cycle + 2 <= cycle]
         dropped = min(255, sum(1 for d in counted if not d.admitted))
         admitted = min(255, sum(1 for d in counted if d.admitted))
         before = [record for record in self.trace[carrier] if record.cycle < cycle]

@@ -24,8 +24,13 @@ STORE_DIBITS = 3840
 DESCRIPTORS = 5
 POSITION_BITS = 40
 
-# RTL-dependent latencies, overridable per Block
-ADMIT_LATENCY = 4
+# frame buffer and scheduler timing
+ADMIT_LATENCY = 2
+COMMIT_LATENCY = 30
+STORE_LATENCY = 2
+SNAPSHOT_LEAD = 64
+BASE_CYCLE = 2048
+ENGINE_OFFSET = 8
 TXCLK_FIRST_RISE = 2
 
 SHAPE_H = (
@@ -52,6 +57,7 @@ COMP_COEFF = {
 CIC_SHIFT = {3: 19, 4: 28, 5: 37}
 CIC_WIDTH = {3: 37, 4: 46, 5: 55}
 CIC_ORDERS = (3, 4, 5)
+CIC_ORDER_DEFAULT = 3
 
 SAMPLE_UNITS = Fraction(2 ** 32, SAMPLE_HZ)
 CYCLE_UNITS = Fraction(2 ** 32, CORE_HZ)

@@ -7,11 +7,13 @@ from .constants import (AHEAD_LIMIT, DESCRIPTORS, SAMPLE_HZ, STORE_DIBITS, SYMBO
 
 @dataclass
 class Descriptor:
-    """One queued stream: timestamp, first dibit in the ring, dibit count and dibits consumed."""
+    """One queued stream: timestamp, first dibit in the ring, dibit count and dibits consumed.
+    ``visible`` is the first scheduler snapshot cycle that sees the descriptor at the head."""
     ts: int
     start: int
     count: int
     consumed: int = 0
+    visible: int = 0
 
     def remaining(self):
         return self.count - self.consumed
@@ -19,13 +21,17 @@ class Descriptor:
 
 @dataclass
 class Decision:
-    """Admission outcome of one frame header."""
+    """Admission outcome of one frame header. ``cycle`` is the cycle in which the queue
+    state was taken (the count pulses two cycles later), ``now`` the ToD of the time rules
+    and ``visible`` the descriptor's first visible snapshot cycle (new streams only)."""
     cycle: int
     carrier: int
     ts: int
     dibits: int
     admitted: bool
     reason: str
+    now: int = None
+    visible: int = None
 
 
 def continues(ts, stream_ts, stream_dibits):
@@ -47,22 +53,29 @@ class CarrierQueue:
     def free(self):
         return STORE_DIBITS - self.used
 
-    def admit(self, cycle, ts, dibits, now, valid):
-        """Decide a frame at its header and store its dibits if admitted. Returns a Decision."""
+    @staticmethod
+    def screen(ts, count, now, valid):
+        """Rules taken with ``now`` and the time valid flag: the drop reason, or None."""
+        ts = wrap(ts, 64)
+        if not valid:
+            return "time not valid"
+        if count == 0 or count > STORE_DIBITS:
+            return "bad length"
+        if signed(ts - now, 64) > AHEAD_LIMIT:
+            return "too far ahead"
+        if signed(ts + count * SYMBOL_UNITS - now, 64) < 0:
+            return "ended"
+        return None
+
+    def commit(self, cycle, ts, dibits, reason=None, visible=None, now=None):
+        """Apply the room, descriptor and continuation rules to the queue as it stands in
+        ``cycle``, after a ``screen`` that gave ``reason``, and store the dibits if the frame
+        is admitted. A new descriptor is seen by the scheduler from cycle ``visible``
+        (default ``cycle``). Returns a Decision."""
         count = len(dibits)
         ts = wrap(ts, 64)
 
-        # drop rules
-        reason = None
-        if not valid:
-            reason = "time not valid"
-        elif count == 0 or count > STORE_DIBITS:
-            reason = "bad length"
-        elif signed(ts - now, 64) > AHEAD_LIMIT:
-            reason = "too far ahead"
-        elif signed(ts + count * SYMBOL_UNITS - now, 64) < 0:
-            reason = "ended"
-
+        # room, descriptor and continuation
         extend = None
         if reason is None:
             last = self.descriptors[-1] if self.descriptors else None
@@ -74,20 +87,32 @@ class CarrierQueue:
                 reason = "no descriptor"
 
         if reason is not None:
-            return Decision(cycle, self.carrier, ts, count, False, reason)
+            return Decision(cycle, self.carrier, ts, count, False, reason, now)
 
         # store dibits
         if extend is None:
-            self.descriptors.append(Descriptor(ts, self.tail, count))
+            visible = cycle if visible is None else visible
+            self.descriptors.append(Descriptor(ts, self.tail, count, visible=visible))
             kind = "new stream"
         else:
             extend.count += count
             kind = "continues"
+            visible = None
         for value in dibits:
             self.ring[self.tail] = value & 3
             self.tail = (self.tail + 1) % STORE_DIBITS
         self.used += count
-        return Decision(cycle, self.carrier, ts, count, True, kind)
+        return Decision(cycle, self.carrier, ts, count, True, kind, now, visible)
+
+    def admit(self, cycle, ts, dibits, now, valid):
+        """Decide a frame with every rule taken in ``cycle``; the descriptor is visible at once."""
+        return self.commit(cycle, ts, dibits, self.screen(ts, len(dibits), now, valid), now=now)
+
+    def visible_head(self, cycle):
+        """Head descriptor as the scheduler sees it in ``cycle``: None while a new head is
+        still being stored."""
+        head = self.head()
+        return head if head is not None and head.visible <= cycle else None
 
     # engine dibit port
     def head(self):

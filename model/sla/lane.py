@@ -3,8 +3,8 @@ from math import comb
 
 import numpy as np
 
-from .constants import (CIC_SHIFT, CIC_WIDTH, COMP_COEFF, INTERPOLATION, TXCLK_FIRST_RISE, check_order,
-                        saturate, signed, wrap)
+from .constants import (CIC_ORDER_DEFAULT, CIC_SHIFT, CIC_WIDTH, COMP_COEFF, INTERPOLATION, TXCLK_FIRST_RISE,
+                        check_order, saturate, signed, wrap)
 
 # first pin cycle of output sample t is 4t + PIN_OFFSET
 PIN_OFFSET = 6
@@ -29,7 +29,7 @@ class Lane:
     is exact modulo the integrator width (at most 55 bits).
     """
 
-    def __init__(self, order=4):
+    def __init__(self, order=CIC_ORDER_DEFAULT):
         check_order(order)
         self.order = order
         self.width = CIC_WIDTH[order]
@@ -133,7 +133,7 @@ def pin_stream(lane_i, lane_q, start=0, stop=None, first_rise=TXCLK_FIRST_RISE):
     return txclk, data[start:stop]
 
 
-def lane_response(samples_i, samples_q, order=4, first_rise=TXCLK_FIRST_RISE):
+def lane_response(samples_i, samples_q, order=CIC_ORDER_DEFAULT, first_rise=TXCLK_FIRST_RISE):
     """Pins of one lane fed with lane input samples z[k] (I and Q lists) at ticks 0, 1, ...
 
     Returns (v_i, v_q, txclk, data): the output samples and the pin bytes per core cycle

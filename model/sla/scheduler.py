@@ -17,13 +17,17 @@ def launch_time(ts, adjustment, group):
     return wrap(ts + adjustment - group, 64)
 
 
-def position(tick_time, span, launch):
-    """(I, mu, d) for the tick after the one that latched tick_time and span.
+def predicted_base(tick_time, span):
+    """B = tick_time + 2 * span, the predicted time of the tick after next, 64-bit."""
+    return wrap(tick_time + 2 * span, 64)
 
-    d is the 64-bit difference saturated to 40 bits, I = (d * 38400) >>> 32 and
+
+def position(base, launch):
+    """(I, mu, d) of a launch time L against the base B of the tick being computed.
+
+    d = B - L as a 64-bit difference saturated to 40 bits, I = (d * 38400) >>> 32 and
     mu = bits 31:16 of d * 38400.
     """
-    d = signed(tick_time + span - launch, 64)
-    d = saturate(d, POSITION_BITS)
+    d = saturate(signed(base - launch, 64), POSITION_BITS)
     product = (d << 15) + (d << 12) + (d << 10) + (d << 9)
     return product >> 32, (product >> 16) & 0xFFFF, d

@@ -124,8 +124,10 @@ class TimeBase:
         elif kind == "GPS_SECOND":
             self.gps_second = value
             self.pending = True
-            self.accepted = 0
-            self.rejected = 0
+            # An edge loaded in the same cycle used the old second but still counts after the clear.
+            same = [record.outcome for record in self.records if record.cycle == cycle]
+            self.accepted = int("accept" in same)
+            self.rejected = int("reject" in same or "reacquire" in same)
         elif kind == "PPS_WINDOW":
             self.window = value
         elif kind == "PPS_REACQUIRE":

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=$ROOT/build/shape
+OUT=${1:-$ROOT/build/shape}
 LIB=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 mkdir -p "$OUT"
 cd "$ROOT"
@@ -58,6 +58,33 @@ if "$OUT/obj/Vshape_tb" +slots="$OUT/seed1/shape_slots_bad.txt" +dibits="$OUT/se
 fi
 grep -m 1 "^ERROR" "$OUT/bad_vector.log"
 grep -q "SHAPE TB FAIL" "$OUT/bad_vector.log"
+
+echo "== build Farrow testbench"
+verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module shape_farrow_tb \
+    -Mdir "$OUT/farrow_obj" $RTL $MODELS tb/unit/shape_farrow_tb.sv > "$OUT/farrow_build.log"
+
+# full-scale windows, saturated samples and fractions above one half
+echo "== run farrow"
+python3 tb/unit/shape_farrow_vectors.py --out "$OUT/shape_farrow.txt"
+"$OUT/farrow_obj/Vshape_farrow_tb" +vectors="$OUT/shape_farrow.txt" | tee "$OUT/farrow.log" | grep -v "^- "
+grep -q "^SHAPE FARROW TB PASS" "$OUT/farrow.log"
+
+# move one expected sample by one LSB; the Farrow testbench must fail on it
+echo "== run bad_farrow (must fail)"
+python3 - "$OUT/shape_farrow.txt" "$OUT/shape_farrow_bad.txt" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+fields = lines[0].split()
+fields[9] = f"{(int(fields[9], 16) + 1) % 65536:04x}"
+lines[0] = " ".join(fields)
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+EOF
+if "$OUT/farrow_obj/Vshape_farrow_tb" +vectors="$OUT/shape_farrow_bad.txt" > "$OUT/bad_farrow.log" 2>&1; then
+    echo "bad Farrow vector was not detected"
+    exit 1
+fi
+grep -m 1 "^ERROR" "$OUT/bad_farrow.log"
+grep -q "SHAPE FARROW TB FAIL" "$OUT/bad_farrow.log"
 
 echo "== cell count"
 cat > "$OUT/count.ys" <<EOF
