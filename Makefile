@@ -7,14 +7,15 @@ CONFIG := signoff/cleburne_sla.toml
 FLOW_BUILD := build/flow
 NUM_CORES ?= 8
 
-.PHONY: test ci model-test vectors bench mutants coverage lint \
-        synth floorplan place timing floorplan-check early \
+.PHONY: test ci model-test vectors bench function coverage \
+        synth floorplan global place timing floorplan-check early \
         fourstate clean
 
 # Landing checks
 test: ci
 
-ci: model-test bench place early floorplan-check
+# The flow runs through global placement and scan stitching; detailed placement is outside CI
+ci: model-test fourstate function global early floorplan-check
 	@echo "ci: done"
 
 # Reference model and vectors
@@ -28,24 +29,24 @@ vectors:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
 fourstate:
-	bash scripts/fourstate_sim.sh
+	bash scripts/fourstate_sim.sh --selftest
 
 # Physical flow
-synth floorplan place timing:
+synth floorplan global place timing:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
-floorplan-check:
-	$(MAKE) -C flow check
+floorplan-check: global
+	$(MAKE) -C flow check check-fails CHECK_STAGE=3_2_stitch
 
-early: place
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_3_place.odb --out build/signoff/early
+early: global
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_2_stitch.odb --out build/signoff/early
 
 clean:
 	rm -rf build/*

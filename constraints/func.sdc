@@ -83,6 +83,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
     # Check each beat against the txclk edge that leaves on the same core_clk edge. Counted in
     # core_clk periods, setup moves its launch one period later and hold one period earlier.
+    # That both leave on one edge is checked by the testbench, which compares txclk and every
+    # lane byte in every core cycle with the model (beat b of sample t in cycle 4t + 6 + b).
     set_multicycle_path 0 -setup -start -from [get_clocks core_clk] -to $data
     set_multicycle_path -1 -hold -start -from [get_clocks core_clk] -to $data
 }

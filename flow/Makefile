@@ -6,6 +6,7 @@ SHELL := /bin/bash
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_ROOT)/build/flow
 NUM_CORES ?= 8
+PLACE_TIMING_DRIVEN ?= 0
 
 KIT_DIR = $(BUILD_DIR)/kit
 ORFS_DIR = $(BUILD_DIR)/orfs
@@ -18,7 +19,7 @@ STAMP = python3 $(PROJECT_ROOT)/scripts/flow_stamp.py
 # Sources from the design description, unless given on the command line
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
 
-export PROJECT_ROOT BUILD_DIR KIT_DIR NUM_CORES REPORTS
+export PROJECT_ROOT BUILD_DIR KIT_DIR NUM_CORES REPORTS PLACE_TIMING_DRIVEN
 
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -32,12 +33,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 ORFS_RESULTS = $(ORFS_DIR)/results/sky130hd/cleburne_sla/base
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: kit synth floorplan place timing check check-fails clean FORCE
+.PHONY: kit synth floorplan global place timing check check-fails image clean FORCE
 .DEFAULT_GOAL := place
 
 kit: $(KIT_FILES)
 synth: $(BUILD_DIR)/1_synth.odb
 floorplan: $(BUILD_DIR)/2_6_scan.odb
+global: $(BUILD_DIR)/3_2_stitch.odb
 place: $(BUILD_DIR)/3_3_place.odb
 timing: $(REPORTS)/3_timing_func.txt $(REPORTS)/3_timing_shift.txt
 
@@ -78,7 +80,7 @@ $(eval $(call stage,2_3_pins,2_2_macros,pins))
 $(eval $(call stage,2_4_taps,2_3_pins,taps))
 $(eval $(call stage,2_5_grid,2_4_taps,grid))
 $(eval $(call stage,2_6_scan,2_5_grid,scan_replace))
-$(eval $(call stage,3_1_global,2_6_scan,global_place,$(TIMED)))
+$(eval $(call stage,3_1_global,2_6_scan,global_place,$(TIMED) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)))
 $(eval $(call stage,3_2_stitch,3_1_global,scan_stitch))
 $(eval $(call stage,3_3_place,3_2_stitch,detail_place,$(TIMED)))
 
@@ -90,11 +92,20 @@ $(REPORTS)/3_timing_%.txt: $(BUILD_DIR)/3_3_place.odb $(FLOW)/timing.tcl $(COMMO
 
 # Floorplan and scan targets on the placed database, and once on settings that must fail
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/check_floorplan.py
-check: $(BUILD_DIR)/3_3_place.odb
+# The check reads the placed database, or the stitched one before detailed placement (CHECK_STAGE=3_2_stitch)
+CHECK_STAGE ?= 3_3_place
+check: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	$(CHECK_FLOORPLAN) $< | tee $(REPORTS)/check_floorplan.txt
 
-check-fails: $(BUILD_DIR)/3_3_place.odb
+check-fails: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	! $(CHECK_FLOORPLAN) $< --settings $(PROJECT_ROOT)/tests/cases/floorplan_bad_settings.tcl
+
+# Picture of a stage's database, coloured by unit (IMAGE_STAGE, default the stitched database)
+IMAGE_STAGE ?= 3_2_stitch
+image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
+	mkdir -p $(REPORTS)
+	openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/layout_boxes.py $< $(REPORTS)/$(IMAGE_STAGE).tsv
+	$${PYTHON_EXE:-python3} $(PROJECT_ROOT)/scripts/layout_png.py $(REPORTS)/$(IMAGE_STAGE).tsv $(REPORTS)/$(IMAGE_STAGE).png
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -126,18 +126,74 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 puts "global_place: $placed lane output registers placed"
 
-# Put through-bus stage A beside its west pin and stage B beside its east pin
+# Find the register behind a port, through buffers: the loads of an input, the driver of an output
+proc port_registers {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set input [$iterm isInputSignal]
+                if {[$bterm getIoType] eq "INPUT" ? !$input : $input} continue
+                set cell [$iterm getInst]
+                set master [[$cell getMaster] getName]
+                if {[regexp {__se?df} $master]} {
+                    lappend found $cell
+                } elseif {[string match *buf* $master]} {
+                    foreach pin [$cell getITerms] {
+                        if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+                            lappend next [$pin getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Put through-bus stage A beside its west pin and stage B beside its east pin. Synthesis
+# can name stage B after the output ports, so both stages are found from the pins.
 set inside [microns $thru_register_inset]
-foreach {prefix pin_name edge} {u_thru.stage_a_q D west u_thru.stage_b_q Q east} {
+foreach {pattern edge} {thru_in_* west thru_out_* east} {
     set placed 0
-    foreach inst [instances_under $block $prefix] {
-        set pin [port_pin $inst $pin_name]
-        if {$pin eq ""} { error "global_place: [$inst getName] reaches no through-bus pin" }
-        set x [expr {$edge eq "west" ? [$core xMin] + $inside : [$core xMax] - $inside - [[$inst getMaster] getWidth]}]
-        place_near $inst $x [lindex $pin 1]
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set registers [port_registers $bterm]
+        if {[llength $registers] != 1} { error "global_place: [$bterm getName] reaches [llength $registers] registers" }
+        set register [lindex $registers 0]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {$edge eq "west" ? [$core xMin] + $inside : [$core xMax] - $inside - [[$register getMaster] getWidth]}]
+        place_near $register $x $y
         incr placed
     }
-    puts "global_place: $placed $prefix registers placed at the $edge edge"
+    puts "global_place: $placed through-bus registers placed at the $edge edge"
+}
+
+# Find the registers that capture a net, directly or behind one gate such as a load-enable mux
+proc capture_registers {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[regexp {__se?df} [[$cell getMaster] getName]]} {
+            lappend found $cell
+            continue
+        }
+        foreach pin [$cell getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+            foreach next [[$pin getNet] getITerms] {
+                set register [$next getInst]
+                if {[$next isInputSignal] && [regexp {__se?df} [[$register getMaster] getName]]} {
+                    lappend found $register
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
 }
 
 # Put each SRAM read capture register just outside the data edge, beside its pin
@@ -151,9 +207,7 @@ foreach inst [$block getInsts] {
         lassign [$iterm getAvgXY] - x y
         set below [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
         set target [expr {$below ? [$box yMin] - $outside : [$box yMax] + $outside}]
-        foreach load [[$iterm getNet] getITerms] {
-            set flop [$load getInst]
-            if {![$load isInputSignal] || ![string match *__sdf* [[$flop getMaster] getName]]} continue
+        foreach flop [capture_registers [$iterm getNet]] {
             place_near $flop $x $target
             incr placed
         }
@@ -161,8 +215,16 @@ foreach inst [$block getInsts] {
 }
 puts "global_place: $placed SRAM read capture registers placed"
 
+# Give every constant load its own tie cell nearby. Synthesis leaves one tie cell for the
+# whole block, whose long nets the repair that follows does not buffer.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
 # Place the rest, then free the held registers for legalization and repair
-global_placement -density $place_density -timing_driven
+# Place without timing by default: timing-driven placement of this design ran over 30 minutes,
+# where the plain run takes about 2. PLACE_TIMING_DRIVEN=1 turns it on.
+if {[info exists ::env(PLACE_TIMING_DRIVEN)]} { set place_timing_driven $::env(PLACE_TIMING_DRIVEN) }
+global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }

@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] open.tcl]
 
-# Swap every plain flip-flop for its scan twin, keeping its name and nets. OpenROAD's
+# Swap every plain flip-flop, load-enable ones (edf) included, for its scan twin, keeping
+# its name and nets. OpenROAD's
 # scan_replace would do this, but the chains are stitched by this flow's own script.
 set library [lindex [[ord::get_db] getLibs] 0]
 foreach lib [[ord::get_db] getLibs] {
@@ -12,8 +13,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set replaced 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__df(.*)$} $master_name -> suffix]} continue
-    set scan_master [$library findMaster sky130_fd_sc_hd__sdf$suffix]
+    if {![regexp {^sky130_fd_sc_hd__(e?)df(.*)$} $master_name -> enable suffix]} continue
+    set scan_master [$library findMaster sky130_fd_sc_hd__s${enable}df$suffix]
     if {$scan_master eq "NULL"} { error "scan_replace: no scan twin of $master_name" }
 
     # Record the signal pins, then build the twin under the same name

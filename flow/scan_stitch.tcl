@@ -36,7 +36,7 @@ proc clock_source {iterm} {
 set domains {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match sky130_fd_sc_hd__sdf* $master]} continue
+    if {![regexp {^sky130_fd_sc_hd__se?df} $master]} continue
     set clock_pin [$inst findITerm CLK]
     set falling [expr {$clock_pin eq "NULL"}]
     if {$falling} { set clock_pin [$inst findITerm CLK_N] }

@@ -20,6 +20,7 @@ set thru_pin_span 300.0
 set lane_register_inset 4.0
 set thru_register_inset 12.0
 set place_density 0.55
+set place_timing_driven 0
 
 # Scan
 set core_chains 6

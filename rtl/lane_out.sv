@@ -12,6 +12,9 @@ module lane_out (
 
     // No reset, so that the nine flip-flops match in rise and fall. They clear
     // through beat and txphase, which are reset, while core_clk runs in reset.
+    // Keep them: flat synthesis would otherwise merge the eight lanes' equal
+    // txclk flip-flops into one, and each txclk pin must leave its own lane's leaf.
+    (* keep *)
     always_ff @(posedge clk) begin
         data_q  <= beat;
         txclk_q <= txphase;

@@ -258,6 +258,12 @@ def check_captures(check, block, units):
             name = iterm.getMTerm().getName()
             if not name.startswith("dout0") or iterm.getNet() is None:
                 continue
+
+            # Skip a bit that nothing reads: the correlator keeps 14 of the 16 bits of each reference half
+            net = iterm.getNet()
+            if len(net.getITerms()) == 1 and not net.getBTerms():
+                print(f"check_floorplan: note: {plain(inst.getName())}/{name} is not read")
+                continue
             status, x, y = iterm.getAvgXY()
             flops = capture_distance(block, iterm, 16)
             if not flops:
@@ -266,7 +272,7 @@ def check_captures(check, block, units):
             for flop in flops:
                 fx, fy = centre(flop.getBBox())
                 worst = max(worst, (abs(fx - x) + abs(fy - y)) / units)
-    check.expect(not missing, f"every SRAM read data pin reaches a flip-flop ({len(missing)} do not)")
+    check.expect(not missing, f"every SRAM read data pin reaches a flip-flop ({len(missing)} do not{': ' if missing else ''}{' '.join(missing)})")
     check.expect(worst <= CAPTURE_DISTANCE, f"SRAM read capture within 150 um, worst {worst:.1f} um")
 
 
@@ -322,8 +328,8 @@ def through_buffers(net):
 
 def check_chains(check, block):
     print("check_floorplan: scan chains")
-    scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdf")]
-    plain_flops = [inst for inst in block.getInsts() if re.match(r"sky130_fd_sc_hd__df", inst.getMaster().getName())]
+    scan = [inst for inst in block.getInsts() if re.match(r"sky130_fd_sc_hd__se?df", inst.getMaster().getName())]
+    plain_flops = [inst for inst in block.getInsts() if re.match(r"sky130_fd_sc_hd__e?df", inst.getMaster().getName())]
     check.expect(not plain_flops, f"every flip-flop is a scan flip-flop ({len(plain_flops)} are not)")
     stitched = 0
     for chain, clock in enumerate(CHAIN_CLOCKS):
@@ -361,16 +367,48 @@ def check_groups(check, block, units):
         pins = [pin_centre(term) for term in block.getBTerms() if re.match(r"(lane_data|txclk)\[", term.getName())]
         worst_lane = max(worst_lane, min(abs(px - x) + abs(py - y) for px, py in pins) / units)
     check.expect(0 < worst_lane <= LANE_DISTANCE, f"lane output registers within 60 um of a lane pin, worst {worst_lane:.1f} um")
+    shared = []
+    for lane in range(8):
+        names = [f"lane_data[{8 * lane + bit}]" for bit in range(8)] + [f"txclk[{lane}]"]
+        for name in names:
+            registers = port_registers(block.findBTerm(name))
+            if len(registers) != 1 or not plain(registers[0].getName()).startswith(f"g_lane[{lane}].u_lane.u_out."):
+                shared.append(name)
+    for name in shared[:10]:
+        print(f"check_floorplan:   {name} is not driven by its own lane output register")
+    check.expect(not shared, f"every lane pin has its own output register ({len(shared)} do not)")
 
-    for stage, pattern in (("A", r"thru_in_"), ("B", r"thru_out_")):
-        pins = [pin_centre(term) for term in block.getBTerms() if term.getName().startswith(pattern)]
-        worst = 0.0
-        for inst in block.getInsts():
-            if not plain(inst.getName()).startswith(f"u_thru.stage_{stage.lower()}_q"):
+    for stage, pattern in (("A", "thru_in_"), ("B", "thru_out_")):
+        worst, count = 0.0, 0
+        for term in block.getBTerms():
+            if not term.getName().startswith(pattern):
                 continue
-            x, y = centre(inst.getBBox())
-            worst = max(worst, min(abs(px - x) + abs(py - y) for px, py in pins) / units)
-        check.expect(0 < worst <= THRU_DISTANCE, f"through-bus stage {stage} within 300 um of its pins, worst {worst:.1f} um")
+            px, py = pin_centre(term)
+            for register in port_registers(term):
+                x, y = centre(register.getBBox())
+                worst = max(worst, (abs(px - x) + abs(py - y)) / units)
+                count += 1
+        check.expect(count == 145 and worst <= THRU_DISTANCE,
+                     f"through-bus stage {stage}: {count} registers within 300 um of their pins, worst {worst:.1f} um")
+
+
+def port_registers(term):
+    """Registers behind a port, through buffers: the loads of an input, the driver of an output."""
+    found, nets, seen = [], [term.getNet()], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() != (term.getIoType() == "INPUT"):
+                continue
+            cell = iterm.getInst()
+            if is_sequential(cell.getMaster()):
+                found.append(cell)
+            elif re.search(BUFFER, cell.getMaster().getName()):
+                nets += [pin.getNet() for pin in cell.getITerms() if pin.getSigType() == "SIGNAL" and pin.getNet() is not None]
+    return found
 
 
 def main():
