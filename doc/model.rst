@@ -10,7 +10,7 @@ The model checks its own properties with pytest. From the repository root you ru
 
     python3 -m pytest -v -s -p no:cacheprovider model/test_model.py
 
-The run takes about 20 seconds and prints a line of figures for most tests. The tests compare the model's constants and delays with ``rtl/sla_pkg.sv`` and with the group delay table of the specification, and check the following properties.
+The run takes about 30 seconds and prints a line of figures for most tests. The tests compare the model's constants and delays with ``rtl/sla_pkg.sv`` and with the group delay table of the specification, and check the following properties.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +29,12 @@ The run takes about 20 seconds and prints a line of figures for most tests. The 
      - identical bytes and txclk on all eight lanes
    * - Two contiguous frames against one frame of their dibits
      - identical lane input and output samples
+   * - Running position for d up to 2^47 units, and over 2^23 and 2^24 samples
+     - I is the exact index modulo 2^24 and mu is exact, in steps of 0 or 1 sample across both wraps
+   * - 551 contiguous frames of 3,839 dibits in one queue, each skipped as it is stored
+     - every frame continues the stream past 2^21 dibits (441 s), a frame one sample off opens a new one
+   * - A stream started 2^21 - 50 symbols in, against the same dibits started at symbol 0
+     - identical samples and end for about 1,200 ticks while n_e and n_last cross 2^24, in both modulations
    * - Applied adjustment after a trim step
      - at most 1,747 units (1/64 sample) per tick
    * - Closed-form CIC against a sample-by-sample CIC
@@ -161,9 +167,9 @@ You can also use the parts on their own, for example in a unit testbench.
    * - ``CarrierQueue``, ``continues``, ``frame_words``
      - Admission rules of one carrier (``screen`` for the time rules, ``commit`` for the queue rules), its descriptors and dibit ring, the continuation test, and the 64-bit frame words of a frame.
    * - ``position``, ``predicted_base``
-     - d, I and mu from B and the launch time, and B from tick_time and span.
+     - d, I and mu from B and the launch time (``running=True`` for a running stream), and B from tick_time and span.
    * - ``CarrierEngine``, ``ListSource``
-     - Engine state of one carrier with the ops idle, start and run, fed from a dibit list. It records every generated sample and dibit request.
+     - Engine state of one carrier with the ops idle, start and run, fed from a dibit list. It records every generated sample and dibit request. It keeps n_e and n_last as whole numbers but compares them with I and with each other only as signed 24-bit differences, so a run takes I modulo 2^24.
    * - ``farrow``, ``sine``, ``cosine``
      - The interpolator and the quarter-wave table.
    * - ``Lane``, ``lane_response``, ``reference_cic``, ``pin_stream``

@@ -136,10 +136,11 @@ The writer decides each frame at its header, before any dibit is stored. It drop
 
 A frame continues the carrier's stream when its timestamp equals the end time of the carrier's last admitted frame within half a sample. The end time is the last frame's stream timestamp plus the stream's dibit count so far times one symbol. The test is::
 
-    delta = (ts - stream_ts) * 38400          (signed 64-bit difference, exact product, in 2^-32 samples)
-    continues  if |delta - 8 * stream_dibits * 2^32| < 2^31
+    delta = (ts - stream_ts) * 38400 mod 2^56                   (in 2^-32 samples)
+    e     = delta - 8 * (stream_dibits mod 2^21) * 2^32 mod 2^56, as a signed 56-bit value
+    continues  if |e| < 2^31
 
-and it is made only while the last descriptor has dibits not yet consumed by the engine. A continuing frame extends that descriptor's dibit count and its dibits are packed directly after the earlier ones, so contiguous frames use one descriptor and all 240 dibit words. Any other admitted frame opens a new descriptor and starts a new stream, which takes its own time match.
+and it is made only while the last descriptor has dibits not yet consumed by the engine. The modulus 2^56 is 2^24 samples (about 437 s), so a stream's length never limits the test. A frame a whole multiple of 2^24 samples away from the stream's end would also pass. Such a frame is not admitted in operation, because the frame lies at most 800 ms ahead of the time of day and a stream with dibits left ends within the store's 800 ms plus the carrier's adjustment, unless the time of day has been stepped by more than 436 s. A continuing frame extends that descriptor's dibit count and its dibits are packed directly after the earlier ones, so contiguous frames use one descriptor and all 240 dibit words. Any other admitted frame opens a new descriptor and starts a new stream, which takes its own time match.
 
 Each FB SRAM holds two carriers: carrier 2k in words 0 to 255 and carrier 2k+1 in words 256 to 511 of FBk. In each half, words 0 to 239 are a ring of 3,840 dibits (dibit j of the ring in word j/16, bits 2(j mod 16)+1 to 2(j mod 16)) and words 240 to 255 hold the descriptor ring. A descriptor is three words: timestamp low, timestamp high, and the start dibit (bits 11:0) with the dibit count (bits 27:16). There are five descriptors per carrier.
 
@@ -153,11 +154,11 @@ For carrier c the scheduler holds the stream timestamp ``ts`` and the applied ad
 The effective launch time is ``L = ts + adj_c - G``, where G is the transmit path's group delay (below). In the lane window of tick period k-1 the scheduler forms ``B = tick_time + 2 * span`` from that period's tick_time and span, the predicted time of tick k+1. B is zero in the first tick period after core reset. The scheduler takes carrier c's ``OFFSET``, ``TRIM`` and ``MODULATION`` bit and its head descriptor within 40 cycles after cycle 256c - 64 of the tick period (for carrier 0, cycle 2096 of period k-1), so a register write that must take effect in a given tick should lie at least 40 cycles away from that cycle. Each tick it updates the applied adjustment first, and then computes the position for tick k+1 with the updated value::
 
     d  = B - L                         (64-bit, two's complement)
-    P  = d * 38400                     (shift and add: d<<15 + d<<12 + d<<10 + d<<9)
-    I  = P >>> 32                      (stream sample index, signed)
+    P  = d * 38400 mod 2^56            (shift and add: d<<15 + d<<12 + d<<10 + d<<9)
+    I  = P[55:32]                      (stream sample index, signed 24-bit)
     mu = P[31:16]                      (fraction, 16 bits)
 
-``d`` is saturated to 40 bits before the multiplication. A waiting stream makes its time match at the first tick for which I is not negative. That tick is the time match. If I is 0 the stream starts on time. If I is greater than 0 the frame is late and joins in progress at sample I. If it has already ended (I - 1 > 8D + 48), the start skips past the descriptor's end, which retires it, writes a zero sample and ends the stream in the same slot. A new stream takes its time match only after its first frame has been stored, which is 4 to 8 cycles after its last dibit word is accepted, depending on the SRAM port's other traffic.
+For a waiting stream, ``d`` is saturated to 40 bits before the multiplication, so the sign of I is that of d, and a late start's index is exact up to 2^39 units (128 s) and never above 4,915,199. For a running stream, ``d`` is taken modulo 2^48 without saturation, so I is the stream's sample index modulo 2^24 and mu is exact. The stream timestamp stays fixed while contiguous frames extend the stream, so this lets a stream run for any length of time. A step of the time of day by 2^23 samples (218 s) or more during a stream is seen modulo 2^24. A waiting stream makes its time match at the first tick for which I is not negative. That tick is the time match. If I is 0 the stream starts on time. If I is greater than 0 the frame is late and joins in progress at sample I. If it has already ended (I - 1 > 8D + 48), the start skips past the descriptor's end, which retires it, writes a zero sample and ends the stream in the same slot. A new stream takes its time match only after its first frame has been stored, which is 4 to 8 cycles after its last dibit word is accepted, depending on the SRAM port's other traffic.
 
 Group delay
 ~~~~~~~~~~~
@@ -227,13 +228,15 @@ Stream, window and Farrow interpolator
 
 For each carrier the engine keeps a window of four consecutive shaped samples ``y[n_e - 1], y[n_e], y[n_e + 1], y[n_e + 2]`` and the stream index ``n_e``. Samples with n < 0, and samples past the stream's last one, are zero. A stream of M symbols has its last sample at ``n_last = 8M + 48``. M is known once the engine asks for dibit M and the frame buffer reports that the descriptor is exhausted; no frame can continue the stream after that.
 
+The engine keeps ``n_e`` and ``n_last`` modulo 2^24 and compares indices only through their differences ``I - n_e`` and ``n_e - 1 - n_last``, each taken modulo 2^24 as a signed 24-bit value. In operation these differences stay far inside plus or minus 2^23, so a stream of any length behaves as it would with exact indices. A start index is always from 0 to 2^23 - 1.
+
 In carrier c's slot the engine does one of three things, as the scheduler orders:
 
 - idle: write a zero sample to lane c.
 - start (time match, index I >= 0): clear the carrier's state, skip the dibits of symbols before ``max(0, floor((I - 1)/8) - 7)``, load the following symbols up to the one that holds sample ``max(I - 1, 0)`` into the filter history without generating samples, set ``theta`` to 0 before that sample, generate the window for ``n_e = I``, and interpolate.
-- run (index I): advance ``n_e`` by ``min(max(I - n_e, 0), 2)`` samples, generating each new sample, and interpolate. A larger jump of I (after the time of day has been stepped) is taken over the following ticks.
+- run (index I): advance ``n_e`` by ``min(max(I - n_e, 0), 2)`` samples, generating each new sample, and interpolate. A larger jump of I (after the time of day has been stepped) is taken over the following ticks. A jump of 2^23 samples or more appears as one in the other direction.
 
-The engine tests ``n_e - 1 > n_last`` after advancing, in each start or run. Once it holds, the stream has ended: the engine writes a zero sample in that slot, reports the carrier idle, and writes zero samples until the scheduler starts the next stream, which can be from the following tick. In a start, ``phi`` is 0 before the first loaded symbol and ``theta`` is 0 before sample ``max(I - 1, 0)``, so a late join's C4FM phase, and beyond its first eight symbols its CQPSK phase, differ from those of an on-time stream.
+The engine tests ``n_e - 1 - n_last > 0`` after advancing, in each start or run. Once it holds, the stream has ended: the engine writes a zero sample in that slot, reports the carrier idle, and writes zero samples until the scheduler starts the next stream, which can be from the following tick. In a start, ``phi`` is 0 before the first loaded symbol and ``theta`` is 0 before sample ``max(I - 1, 0)``, so a late join's C4FM phase, and beyond its first eight symbols its CQPSK phase, differ from those of an on-time stream.
 
 The interpolator is a cubic Lagrange Farrow structure evaluated at ``n_e + mu / 2^16``. With ``ym, y0, y1, y2`` the window (I and Q treated alike, 16-bit signed)::
 

@@ -292,6 +292,103 @@ def test_continuation_window_is_half_a_sample():
     assert not sla.continues(end - int(half) - 2, ts, 100)
 
 
+class PatternSource:
+    """Dibit source for a long stream: dibit m is a fixed function of m + shift, up to ``count``."""
+
+    def __init__(self, count, shift=0):
+        self.count = count
+        self.shift = shift
+        self.position = 0
+
+    def take(self):
+        if self.position >= self.count:
+            return None
+        m = self.position + self.shift
+        self.position += 1
+        return (m * 7 + m // 5) & 3
+
+    def skip(self, count):
+        if self.count - self.position >= count:
+            self.position += count
+            return None
+        self.position = self.count
+        return self.count
+
+
+def test_running_position_wraps_modulo_index_range():
+    launch = (3000 << 32) + 12345
+    for distance in (5, 2 ** 39 - 3, 2 ** 39 + 7, (2 ** 24 - 2) * SECOND // 38400, 2 ** 47 - 11):
+        for d in (distance, -distance):
+            index, mu, used = sla.position(launch + d, launch, running=True)
+            assert used == d
+            assert (index - (d * 38400 >> 32)) % 2 ** 24 == 0
+            assert -2 ** 23 <= index < 2 ** 23
+            assert mu == (d * 38400 >> 16) & 0xFFFF
+            waiting, _, saturated = sla.position(launch + d, launch)
+            assert saturated == max(-2 ** 39, min(d, 2 ** 39 - 1)) and (waiting >= 0) == (d >= 0)
+
+    # a stream about 437 s after its timestamp crosses the wrap of I one sample a tick
+    span = 111_848
+    for first in ((2 ** 23 - 3) * SECOND // 38400, (2 ** 24 - 3) * SECOND // 38400):
+        indices = [sla.position(launch + first + k * span, launch, running=True)[0] for k in range(8)]
+        steps = [(b - a) % 2 ** 24 for a, b in zip(indices, indices[1:])]
+        assert set(steps) <= {0, 1} and sum(steps) >= 6
+        assert min(indices) < 0 < max(indices)
+    report("running I is the stream index modulo 2^24 up to d = 2^47, across both wraps")
+
+
+def test_continuation_chain_past_dibit_count_wrap():
+    queue = sla.CarrierQueue(0)
+    ts = (500 << 32) + 777
+    size = 3839
+    decision = queue.commit(0, ts, [1] * size)
+    assert decision.reason == "new stream"
+    total = size
+    frames = 1
+    while total < 2 ** 21 + 4 * size:
+        queue.skip(size - 1 if frames == 1 else size)
+        end = ts + (total * SECOND + 2400) // 4800
+        decision = queue.commit(frames, end, [frames & 3] * size)
+        assert decision.reason == "continues", (frames, total)
+        total += size
+        frames += 1
+    assert len(queue.descriptors) == 1 and queue.head().count == total
+
+    # one sample off the end opens a new stream, also past the wrap
+    queue.skip(size)
+    end = ts + (total * SECOND + 2400) // 4800
+    assert sla.continues(end, ts, total) and sla.continues(end, ts, total % 2 ** 21)
+    assert not sla.continues(end + round(SAMPLE), ts, total)
+    assert not sla.continues(end - round(SAMPLE), ts, total)
+    assert queue.commit(frames, end + round(SAMPLE), [0] * 10).reason == "new stream"
+    report(f"{frames} contiguous frames, {total} dibits in one stream ({total * 8 / 38400:.0f} s)")
+
+
+def test_engine_stream_across_index_wrap():
+    # the same dibits from the start of a stream and 2^21 - 50 symbols into one
+    symbols = 160
+    shift = 2 ** 21 - 50
+    rng = random.Random(41)
+    for cqpsk in (False, True):
+        near = CarrierEngine(PatternSource(symbols, shift))
+        far = CarrierEngine(PatternSource(shift + symbols))
+        mu = rng.randrange(65536)
+        assert near.start(100, mu, cqpsk) == far.start(8 * shift + 100, mu, cqpsk)
+        index = 100
+        ticks = 0
+        while near.active:
+            index += rng.choice((1, 1, 1, 0, 2))
+            mu = rng.randrange(65536)
+            far_index = constants.signed(index + 8 * shift, 24)
+            assert near.run(index, mu) == far.run(far_index, mu)
+            assert near.ended == far.ended
+            ticks += 1
+        assert far.ended and not far.active
+        assert near.total == symbols and far.n_last - near.n_last == 8 * shift
+        assert far.n_last > 2 ** 24 and far.n_e - 1 > 2 ** 24
+    report(f"stream across n_e = 2^24 and n_last wrap: {ticks} ticks identical to an early stream")
+
+
 def test_trim_slew():
     generator_dibits = random_dibits(1500, 31)
     ts = frame_time(50, 0.003)

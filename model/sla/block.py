@@ -28,12 +28,12 @@ class SlotRecord:
     ``tick`` is the tick whose lane input sample the slot produced (period tick - 1) and
     ``cycle`` the slot cycle. ``op`` is idle, start, run, or none when no command was
     issued (carrier 0 in the first period after reset), in which case the lane takes its
-    previous sample again. ``distance`` is d after saturation, ``index`` and ``mu`` are I
-    and mu (all None without a stream), ``n_e`` is the stream index after the op,
-    ``state`` the carrier state after the slot (0 idle, 1 waiting, 2 active), ``sample``
-    the lane input sample z[tick] and ``requests`` the dibit port requests of the op (see
-    CarrierEngine). ``snapshot`` is the cycle at which the scheduler took the registers
-    and head descriptor, and ``base`` the B it used.
+    previous sample again. ``distance`` is d as used (saturated while waiting, modulo 2^48
+    while running), ``index`` and ``mu`` are I and mu (all None without a stream), ``n_e``
+    is the stream index after the op, ``state`` the carrier state after the slot (0 idle,
+    1 waiting, 2 active), ``sample`` the lane input sample z[tick] and ``requests`` the
+    dibit port requests of the op (see CarrierEngine). ``snapshot`` is the cycle at which
+    the scheduler took the registers and head descriptor, and ``base`` the B it used.
     """
     tick: int
     cycle: int
@@ -282,7 +282,7 @@ class Block:
 
         if command["op"] != "idle":
             launch = launch_time(self._stream_ts[carrier], self._adjustment[carrier], self.group_delay)
-            index, mu, distance = position(self._base, launch)
+            index, mu, distance = position(self._base, launch, running=command["op"] == "run")
             command.update(index=index, mu=mu, distance=distance)
             if command["op"] == "wait":
                 if index >= 0:

@@ -1,5 +1,5 @@
 # Shaping engine of one carrier
-from .constants import CQPSK_A, DIBIT_LEVEL, FARROW_SCALE, SHAPE_H, SINE_Q, saturate
+from .constants import CQPSK_A, DIBIT_LEVEL, FARROW_SCALE, INDEX_BITS, SHAPE_H, SINE_Q, saturate, signed
 
 
 def sine(u):
@@ -72,6 +72,10 @@ class CarrierEngine:
     descriptor, and ``(k, end)`` for a skip of k dibits (end True if it ran out).
     ``generated`` lists (n, (I, Q)) of every sample the stream generated, and ``phases``
     the C4FM phase theta[n] after each of them.
+
+    ``n_e`` and ``n_last`` are kept as whole stream indices here, but they are only ever
+    compared with I and with each other as signed 24-bit differences, as the RTL does with
+    its indices modulo 2^24. I of a run may therefore be the index modulo 2^24.
     """
 
     def __init__(self, source=None):
@@ -152,7 +156,7 @@ class CarrierEngine:
         return sample
 
     def _finish(self, mu):
-        if self.total is not None and self.n_e - 1 > self.n_last:
+        if self.total is not None and signed(self.n_e - 1 - self.n_last, INDEX_BITS) > 0:
             self.active = False
             self.ended = True
             return (0, 0)
@@ -194,7 +198,7 @@ class CarrierEngine:
         """Run slot: advance n_e toward I by at most two samples, then interpolate."""
         self.ended = False
         self.requests = []
-        steps = min(max(index - self.n_e, 0), 2)
+        steps = min(max(signed(index - self.n_e, INDEX_BITS), 0), 2)
         for _ in range(steps):
             self.n_e += 1
             self.window = self.window[1:] + [self._generate(self.n_e + 2)]

@@ -2,7 +2,8 @@
 from collections import deque
 from dataclasses import dataclass
 
-from .constants import (AHEAD_LIMIT, DESCRIPTORS, SAMPLE_HZ, STORE_DIBITS, SYMBOL_UNITS, signed, wrap)
+from .constants import (AHEAD_LIMIT, DESCRIPTORS, PRODUCT_BITS, SAMPLE_HZ, STORE_DIBITS, STREAM_DIBIT_BITS, SYMBOL_UNITS,
+                        signed, wrap)
 
 
 @dataclass
@@ -35,9 +36,14 @@ class Decision:
 
 
 def continues(ts, stream_ts, stream_dibits):
-    """Continuation test of a frame at ``ts`` against a stream of ``stream_dibits`` dibits from ``stream_ts``."""
-    delta = signed(ts - stream_ts, 64) * SAMPLE_HZ
-    return abs(delta - 8 * stream_dibits * 2 ** 32) < 2 ** 31
+    """Continuation test of a frame at ``ts`` against a stream of ``stream_dibits`` dibits from ``stream_ts``.
+
+    Both terms are taken modulo 2^56, with the dibit count modulo 2^21, so a stream can
+    continue for any length of time.
+    """
+    delta = wrap((ts - stream_ts) * SAMPLE_HZ, PRODUCT_BITS)
+    length = wrap(stream_dibits, STREAM_DIBIT_BITS) << 35
+    return abs(signed(delta - length, PRODUCT_BITS)) < 2 ** 31
 
 
 class CarrierQueue:

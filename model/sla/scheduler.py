@@ -1,5 +1,6 @@
 # Launch scheduler arithmetic
-from .constants import ADJ_SLEW, POSITION_BITS, clamp, saturate, signed, wrap
+from .constants import (ADJ_SLEW, INDEX_BITS, POSITION_BITS, PRODUCT_BITS, RUN_DISTANCE_BITS, SAMPLE_HZ, clamp,
+                        saturate, signed, wrap)
 
 
 def target_adjustment(offset, trim):
@@ -22,12 +23,18 @@ def predicted_base(tick_time, span):
     return wrap(tick_time + 2 * span, 64)
 
 
-def position(base, launch):
+def position(base, launch, running=False):
     """(I, mu, d) of a launch time L against the base B of the tick being computed.
 
-    d = B - L as a 64-bit difference saturated to 40 bits, I = (d * 38400) >>> 32 and
-    mu = bits 31:16 of d * 38400.
+    For a waiting stream d = B - L is the 64-bit difference saturated to 40 bits, so the
+    sign and a late start's index are exact. For a running stream d is B - L modulo 2^48,
+    P = d * 38400 is taken modulo 2^56, and I = P[55:32] is the stream index modulo 2^24
+    as a signed 24-bit value. mu = P[31:16] in both cases.
     """
+    if running:
+        d = signed(base - launch, RUN_DISTANCE_BITS)
+        product = wrap(d * SAMPLE_HZ, PRODUCT_BITS)
+        return signed(product >> 32, INDEX_BITS), (product >> 16) & 0xFFFF, d
     d = saturate(signed(base - launch, 64), POSITION_BITS)
     product = (d << 15) + (d << 12) + (d << 10) + (d << 9)
     return product >> 32, (product >> 16) & 0xFFFF, d
