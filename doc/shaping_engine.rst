@@ -98,11 +98,11 @@ Each carrier has a bank of 103 flip-flops behind its own clock gate. The bank lo
    * - ``index``
      - 24
      -
-     - n_e
+     - n_e modulo 2^24
    * - ``last``
      - 24
      -
-     - n_last = 8M + 48, valid when ``known`` is set
+     - n_last = 8M + 48 modulo 2^24, valid when ``known`` is set
    * - ``theta``
      - 16
      -
@@ -115,6 +115,10 @@ Each carrier has a bank of 103 flip-flops behind its own clock gate. The bank lo
 The code of a dibit is ``{d1, d1 ^ d0, 1}``, which is the C4FM level and the CQPSK phase step as a 3-bit two's complement number (01 gives +3, 00 gives +1, 10 gives -1, 11 gives -3). For CQPSK the history holds the phase phi of each symbol instead, the previous symbol's phase plus the step. The phase starts at 0 before the first loaded symbol, also on a late join. Nine symbols are kept because a C4FM run that advances by two shapes samples n_e - 1 to n_e + 4, which can reach one symbol beyond the window's newest.
 
 A skip request that returns ``dib_end`` sets M to the skip count. Any M up to the skip count gives the same result, because the stream has then ended before the window: ``I - 1 >= 8 * (skip + 7) > 8 * skip + 48``. The skip count saturates at 4,095, which is more than the 3,840 dibits that a carrier's queue can hold.
+
+A stream made of contiguous frames can run for hours, so ``index`` and ``last`` wrap. The plan takes ``I - n_e`` as a 24-bit difference and advances only when its bit 23 is clear, and the end test takes ``n_e - 1 - n_last`` the same way. The newest symbol is ``(n_e + 2)[23:3]``, the symbol counter of the requests is 21 bits, and ``last`` is formed from it modulo 2^24, so all of them wrap together. Only the start uses ``index`` as a plain number, for the skip count, and a start index is below 2^23.
+
+No sample index is kept either. Whether a sample lies inside the stream (0 <= n <= n_last) is decided from the history: it does exactly when one of the taps that has a coefficient (taps 0 to 6 of the sample's branch, and tap 7 for branch 0) holds a valid entry. Every stream symbol that the window uses is loaded, and symbols before 0 or at and past M are held invalid, so this is the same as the test on n, without the wrap. The test matters only for C4FM, whose phase would otherwise move for a sample of all-zero symbols.
 
 Arithmetic
 ----------
@@ -163,7 +167,9 @@ The Farrow interpolator runs as a program of multiply-accumulate steps. Each k i
 Checking
 --------
 
-``tb/unit/shape_check.sh`` checks the engine on its own. It confirms that the sine table matches its generator, lints the RTL with Verilator, builds the unit testbench, and runs it on command and dibit vectors made with the reference model: random acknowledge delays, acknowledges at the full 8 cycles, and a second seed. The vectors cover starts on time and late (with and without a skip, and beyond the stream's end), runs that advance by 0 to 2 samples and catch up after jumps, idle slots, stream ends and runs after an end, in both modulations. Every lane sample, its load cycle and every ``eng_end`` are compared. The script then runs one vector file with a corrupted sample, which must fail.
+``tb/unit/shape_check.sh`` checks the engine on its own. It confirms that the sine table matches its generator, lints the RTL with Verilator, builds the unit testbench, and runs it on command and dibit vectors made with the reference model: random acknowledge delays, acknowledges at the full 8 cycles, and a second seed. The vectors cover starts on time and late (with and without a skip, and beyond the stream's end), runs that advance by 0 to 2 samples and catch up after jumps, idle slots, stream ends and runs after an end, in both modulations. Every lane sample, its load cycle and every ``eng_end`` are compared.
+
+A fourth vector set (``--wrap``) carries streams across the wrap of their indices without running for minutes. After the start, the testbench adds a shift to the carrier's stored ``index`` and ``last``, and the vectors add it to every later index of that stream. The shift is 2^24 or 2^23 less a multiple of 8 samples, so the symbol phase is unchanged, and it is chosen so that n_e or n_last crosses the wrap while the stream runs. The expected samples are those of the stream without the shift, which the model test of a stream across the index wrap shows to be the same. The write into the bank is a second driver, so the testbench is built with MULTIDRIVEN waived. The script then runs one vector file with a corrupted sample, which must fail.
 
 The shaped windows of a stream never reach full scale, so the interpolator has a testbench of its own (``tb/unit/shape_farrow_tb.sv``). It starts a stream in every slot, forces the window registers to a chosen window while the Farrow program runs, and compares the lane sample with the reference model. ``tb/unit/shape_farrow_vectors.py`` writes about 2,300 windows: full-scale and saturated windows, steps and impulses that give the largest t at every Horner step, samples that saturate, and random windows, mostly with mu above 32,767. A copy with one expected sample moved by one LSB must fail. The script ends with the cell count from a Yosys synthesis.
 

@@ -48,10 +48,10 @@ The state of each carrier is held in flip-flops behind per-carrier clock gates:
      - 12
      - dibits left in the head descriptor
    * - ``dibits``
-     - 20
-     - dibit count of the tail descriptor's stream so far, used by the continuation test
+     - 21
+     - dibit count of the tail descriptor's stream so far, modulo 2^21, used by the continuation test
 
-A descriptor's count word is read only when it becomes the head behind a retired one. When the tail becomes the head, its count comes from ``dibits`` directly, because a continuation may still be writing the tail's count word.
+A descriptor's count word is read only when it becomes the head behind a retired one. When the tail becomes the head, its count comes from ``dibits`` directly, because a continuation may still be writing the tail's count word. The low 12 bits are exact then, because no dibit of the tail has been taken yet. A long stream's ``dibits`` wraps, and so does its count word, which is never read again once the descriptor is the head.
 
 Arbiter
 ~~~~~~~
@@ -84,7 +84,7 @@ Writer pipeline and admission latency
 
 Words are accepted into a two-word buffer. ``frame_ready`` is a flip-flop that depends only on the buffer and the writer: it is low while the buffer could not take another word, and it is high for a header only when the buffer is empty and the previous decision has finished. A header is therefore followed by its timestamp word in the next cycle whenever ``frame_valid`` is high in both cycles. ``frame_ready`` is low during core reset and rises on the third core_clk edge after ``core_rst_n`` rises.
 
-The decision is made with one 32-bit adder in about 30 steps, taken in this order: ts - now, the limit of 800 ms ahead, D x 894,785 bit by bit, the frame end, ts minus the tail descriptor's timestamp, that difference times 75, and the continuation test. The test is evaluated as ``|75 * (ts - stream_ts) - stream_dibits * 2^26| < 2^22``, modulo 2^64. This is the specification's test divided by 512, so the result is the same for every frame that is not dropped as ahead or ended.
+The decision is made with one 32-bit adder in about 30 steps, taken in this order: ts - now, the limit of 800 ms ahead, D x 894,785 bit by bit, the frame end, ts minus the tail descriptor's timestamp, that difference times 75, and the continuation test. The test is evaluated as ``|75 * (ts - stream_ts) - stream_dibits * 2^26| < 2^22``, with the difference taken modulo 2^47 as a signed value and ``dibits`` modulo 2^21. This is the specification's test divided by 512, so the result is the same for every frame. Only bits 46:32 of the product are kept in the upper word.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +164,7 @@ The position is formed with one 32-bit adder in 19 steps, each 64-bit addition i
 
 #. target = sat32(offset - trim)
 #. adj = target when the carrier is not active, else adj + clamp(target - adj, -1747, 1747)
-#. W = ts + adj, then d = B - W, saturated to 40 bits
+#. W = ts + adj, then d = B - W, saturated to 40 bits when the carrier is not active. An active carrier's d is not saturated, and only its bits 46:0 enter the product, so its I wraps modulo 2^24.
 #. 75d = ((9d x 4) + d) x 2 + d, as shifts and additions
 #. I = bits 46:23 of 75d and mu = bits 22:7, since P = 75d x 2^9
 
@@ -197,7 +197,11 @@ States and commands
 Unit testbenches
 ----------------
 
-``tb/unit/fbuf_tb.sv`` checks every decision against a reference of the queues in the testbench, with ``now`` taken ADMIT_LATENCY cycles after the header, and checks every dibit and end flag returned to random engine requests while frames are written on all four SRAMs, through ring wraps, partial words and a frame of the whole ring. ``tb/unit/sched_tb.sv`` checks every command against a reference of the scheduler, three positions computed with the reference model, saturated positions, the slew and the time match, including late joins and streams queued behind running ones.
+``tb/unit/fbuf_tb.sv`` checks every decision against a reference of the queues in the testbench, with ``now`` taken ADMIT_LATENCY cycles after the header, and checks every dibit and end flag returned to random engine requests while frames are written on all four SRAMs, through ring wraps, partial words and a frame of the whole ring. It then sends one stream of 551 contiguous frames of 3,839 dibits, skipping each frame's dibits as they are stored, until the stream holds more than 2^21 dibits and its ``dibits`` count has wrapped. Past the wrap, a frame half a sample off the end must continue the stream and one a whole sample off must open a new descriptor.
+
+``tb/unit/sched_tb.sv`` checks every command against a reference of the scheduler, three positions computed with the reference model, saturated positions of waiting streams, the slew and the time match, including late joins and streams queued behind running ones. A last stream is carried past the wraps of its index by steps of the time base: to a few samples before 2^23, to a few samples before 2^24, and by 2^48 units, which must leave its index modulo 2^24 unchanged. Each index step there must be 0 to 2.
+
+You run them with ``tb/unit/fbuf_test.sh`` and ``tb/unit/sched_test.sh``. Each script lints the unit with Verilator, builds and runs its testbench, and then runs it again with ``+mutate``, which breaks the testbench's reference (a stream dibit count one too high, or saturated running positions) and must fail. The output folder is the script's argument, by default ``build/fbuf`` or ``build/sched``. The scheduler's lint waives SYNCASYNCNET, because the base registers are cleared through their open gate during reset.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +209,6 @@ Unit testbenches
    * - Testbench
      - Result
    * - ``fbuf_tb``
-     - 18,649 checks, 27 continuations, 361 engine takes under traffic, pass
+     - 19,829 checks, 578 continuations, 361 engine takes under traffic, pass
    * - ``sched_tb``
-     - 883 checks, 17 starts, 379 run slots, pass
+     - 1,252 checks, 18 starts, 412 run slots, one wrap of I modulo 2^24 and two sign changes, pass

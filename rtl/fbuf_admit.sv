@@ -20,7 +20,7 @@ module fbuf_admit
     input  logic [7:0][11:0] queue_remaining,
     input  logic [7:0][2:0]  queue_count,
     input  logic [7:0][2:0]  queue_head,
-    input  logic [7:0][19:0] queue_dibits,
+    input  logic [7:0][20:0] queue_dibits,
     input  logic [7:0][11:0] queue_write,
     input  logic             store_idle,
     input  logic             store_consuming,
@@ -42,7 +42,7 @@ module fbuf_admit
     output logic [2:0]       commit_slot,
     output logic [11:0]      commit_write,
     output logic [11:0]      commit_write_next,
-    output logic [19:0]      commit_dibits_next,
+    output logic [20:0]      commit_dibits_next,
     output logic [11:0]      commit_used,
     output logic [11:0]      commit_remaining,
     output logic [2:0]       commit_queue_count,
@@ -81,9 +81,9 @@ module fbuf_admit
     logic [31:0] w_low_q;
     logic [31:0] w_high_q;
     logic [31:0] m_low_q;
-    logic [31:0] m_high_q;
+    logic [14:0] m_high_q;
     logic [11:0] write_next_q;
-    logic [19:0] dibits_next_q;
+    logic [20:0] dibits_next_q;
     logic        room_q;
     logic        slot_free_q;
     logic        unconsumed_q;
@@ -119,7 +119,7 @@ module fbuf_admit
     logic [11:0] sel_remaining;
     logic [2:0]  sel_count;
     logic [2:0]  sel_head;
-    logic [19:0] sel_dibits;
+    logic [20:0] sel_dibits;
     logic [11:0] sel_write;
     logic [15:0] count_wide;
 
@@ -234,7 +234,7 @@ module fbuf_admit
                     alu_b = w_low_q;
                 end
                 5'd23: begin
-                    alu_a     = {m_high_q[29:0], shift_q};
+                    alu_a     = {17'd0, m_high_q[12:0], shift_q};
                     alu_b     = w_high_q;
                     alu_chain = 1'b1;
                 end
@@ -243,19 +243,19 @@ module fbuf_admit
                     alu_b = w_low_q;
                 end
                 5'd25: begin
-                    alu_a     = {m_high_q[30:0], shift_q[0]};
+                    alu_a     = {17'd0, m_high_q[13:0], shift_q[0]};
                     alu_b     = w_high_q;
                     alu_chain = 1'b1;
                 end
-                // minus the stream's dibits times 2^26
+                // minus the stream's dibits times 2^26, all modulo 2^47
                 5'd26: begin
                     alu_a   = m_low_q;
                     alu_b   = {sel_dibits[5:0], 26'd0};
                     alu_sub = 1'b1;
                 end
                 5'd27: begin
-                    alu_a     = m_high_q;
-                    alu_b     = {18'd0, sel_dibits[19:6]};
+                    alu_a     = {17'd0, m_high_q};
+                    alu_b     = {17'd0, sel_dibits[20:6]};
                     alu_sub   = 1'b1;
                     alu_chain = 1'b1;
                 end
@@ -343,7 +343,7 @@ module fbuf_admit
                     w_high_q     <= alu_r;
                     write_next_q <= (write_sum >= {1'b0, RING_DIBITS}) ? 12'(write_sum - {1'b0, RING_DIBITS})
                                                                       : write_sum[11:0];
-                    dibits_next_q <= sel_dibits + {8'd0, count_q};
+                    dibits_next_q <= sel_dibits + {9'd0, count_q};
                 end
                 5'd2: begin
                     carry_q <= alu_carry;
@@ -381,7 +381,7 @@ module fbuf_admit
                     shift_q <= m_low_q[31:30];
                 end
                 5'd21, 5'd23, 5'd25: begin
-                    m_high_q <= alu_r;
+                    m_high_q <= alu_r[14:0];
                 end
                 5'd26: begin
                     carry_q        <= alu_carry;
@@ -389,7 +389,7 @@ module fbuf_admit
                     low_negative_q <= (alu_r[31:22] == 10'h3FF) && (alu_r[21:0] != 22'd0);
                 end
                 5'd27: begin
-                    match_q <= ((alu_r == 32'd0) && low_small_q) || ((alu_r == 32'hFFFF_FFFF) && low_negative_q);
+                    match_q <= ((alu_r[14:0] == 15'd0) && low_small_q) || ((alu_r[14:0] == 15'h7FFF) && low_negative_q);
                 end
                 5'd28: begin
                     room_q           <= (room_sum <= {1'b0, RING_DIBITS});
@@ -430,7 +430,7 @@ module fbuf_admit
     assign commit_remaining   = ((!extend && queue_count_q == 3'd0) || (extend && queue_count_q == 3'd1))
                                 ? remaining_plus_q : remaining_q;
     assign commit_write_next  = write_next_q;
-    assign commit_dibits_next = extend ? dibits_next_q : {8'd0, count_q};
+    assign commit_dibits_next = extend ? dibits_next_q : {9'd0, count_q};
     assign timestamp          = ts_q;
     assign busy               = (state_q != WAIT_HEADER);
 

@@ -19,7 +19,7 @@ module fbuf_port
     input  logic [7:0][11:0] queue_read,
     input  logic [7:0][2:0]  queue_count,
     input  logic [7:0][2:0]  queue_head,
-    input  logic [7:0][19:0] queue_dibits,
+    input  logic [7:0][20:0] queue_dibits,
 
     // queue update
     output logic             busy,

@@ -25,7 +25,7 @@ module fbuf_queue (
     input  logic [11:0]      commit_remaining,
     input  logic [2:0]       commit_count,
     input  logic [11:0]      commit_write,
-    input  logic [19:0]      commit_dibits,
+    input  logic [20:0]      commit_dibits,
 
     output logic [7:0][11:0] used,
     output logic [7:0][11:0] remaining,
@@ -33,7 +33,7 @@ module fbuf_queue (
     output logic [7:0][11:0] write_ptr,
     output logic [7:0][2:0]  count,
     output logic [7:0][2:0]  head,
-    output logic [7:0][19:0] dibits
+    output logic [7:0][20:0] dibits
 );
 
     logic [11:0] used_value;
@@ -60,7 +60,7 @@ module fbuf_queue (
         logic [11:0] write_q;
         logic [2:0]  count_q;
         logic [2:0]  head_q;
-        logic [19:0] dibits_q;
+        logic [20:0] dibits_q;
         logic        pending_q;
 
         assign by_take   = take && (take_carrier == 3'(c));
@@ -132,7 +132,7 @@ module fbuf_queue (
         always_ff @(posedge write_clk or negedge rst_n) begin
             if (!rst_n) begin
                 write_q  <= 12'd0;
-                dibits_q <= 20'd0;
+                dibits_q <= 21'd0;
             end else begin
                 write_q  <= commit_write;
                 dibits_q <= commit_dibits;

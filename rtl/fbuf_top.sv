@@ -46,7 +46,7 @@ module fbuf_top (
     logic [7:0][11:0] queue_write;
     logic [7:0][2:0]  queue_count;
     logic [7:0][2:0]  queue_head;
-    logic [7:0][19:0] queue_dibits;
+    logic [7:0][20:0] queue_dibits;
 
     logic             commit;
     logic [2:0]       commit_carrier;
@@ -56,7 +56,7 @@ module fbuf_top (
     logic [2:0]       commit_slot;
     logic [11:0]      commit_write;
     logic [11:0]      commit_write_next;
-    logic [19:0]      commit_dibits_next;
+    logic [20:0]      commit_dibits_next;
     logic [63:0]      timestamp;
 
     logic [11:0]      commit_used;

@@ -313,8 +313,10 @@ module sched_top
                 5'd9, 5'd11: begin
                     w_high_q <= alu_r;
                 end
+                // A running stream keeps d modulo 2^48, so its index wraps modulo 2^24
+                // instead of sticking at the limit after 128 s.
                 5'd12: begin
-                    if (!fits_40) begin
+                    if (!fits_40 && !active_q) begin
                         w_high_q <= w_high_q[31] ? 32'hFFFF_FF80 : 32'h0000_007F;
                         w_low_q  <= w_high_q[31] ? 32'h0000_0000 : 32'hFFFF_FFFF;
                     end

@@ -194,14 +194,14 @@ module shape_top
     logic           waiting_skip_q;
     logic [3:0]     takes_q;
     logic [20:0]    fetch_symbol_q;
-    logic [24:0]    first_q;
+    logic [2:0]     first_q;
     logic [2:0]     count_q;
     logic [2:0]     phase_top_q;
 
     logic           dib_req_q;
     logic [11:0]    dib_skip_q;
 
-    logic [24:0]    gen_n_q;
+    logic [2:0]     gen_n_q;
     logic [2:0]     gen_k_q;
     logic [3:0]     gen_issue_q;
     logic [2:0]     drain_q;
@@ -290,19 +290,22 @@ module shape_top
         cleared.index   = cmd_index_q;
     end
 
-    // n_e - 1 > n_last
-    assign end_now = work_q.known && {1'b0, work_q.index} > {1'b0, work_q.last} + 25'd1;
+    // n_e - 1 > n_last, as a difference modulo 2^24
+    logic [23:0] past_last;
+
+    assign past_last = work_q.index - work_q.last - 24'd1;
+    assign end_now   = work_q.known && !past_last[23] && past_last != 24'd0;
 
     assign advance_used = work_q.cqpsk ? 2'd0 : advance_q;
 
     // plan the slot
-    logic signed [24:0] index_step;
+    logic [23:0]        index_step;
     logic signed [24:0] skip_base;
     logic signed [21:0] skip_symbol;
     logic [20:0]        span;
     logic [23:0]        index_plus_two;
 
-    assign index_step     = $signed({cmd_index_q[23], cmd_index_q}) - $signed({1'b0, work_q.index});
+    assign index_step     = cmd_index_q - work_q.index;
     assign index_plus_two = work_q.index + 24'd2;
     assign skip_base      = $signed({1'b0, work_q.index}) - 25'sd57;
     assign skip_symbol    = 22'(skip_base >>> 3);
@@ -457,9 +460,9 @@ module shape_top
             end
 
             ST_PLAN1: begin
-                if (cmd_op_q == OP_START || index_step < 25'sd0) begin
+                if (cmd_op_q == OP_START || index_step[23]) begin
                     advance_q <= 2'd0;
-                end else if (index_step > 25'sd2) begin
+                end else if (index_step > 24'd2) begin
                     advance_q <= 2'd2;
                 end else begin
                     advance_q <= index_step[1:0];
@@ -474,7 +477,7 @@ module shape_top
             ST_PLAN3: begin
                 top_new_q   <= index_plus_two[23:3];
                 phase_top_q <= index_plus_two[2:0];
-                first_q     <= {1'b0, work_q.index} - 25'd1 - 25'(advance_used);
+                first_q     <= work_q.index[2:0] - 3'd1 - 3'(advance_used);
                 count_q     <= 3'd4 + 3'(advance_used);
                 if (cmd_op_q != OP_START || skip_symbol < 22'sd0) begin
                     skip_q <= '0;
@@ -493,7 +496,7 @@ module shape_top
             ST_GEN: begin
                 work_q.ended <= end_now;
                 if (gen_issue_q == 4'd15) begin
-                    gen_n_q <= gen_n_q + 25'd1;
+                    gen_n_q <= gen_n_q + 3'd1;
                 end
             end
 
@@ -536,7 +539,7 @@ module shape_top
     logic signed [9:0]  symbol_value;
     logic               sample_range;
 
-    assign tap_phase  = gen_n_q[2:0];
+    assign tap_phase  = gen_n_q;
     assign tap_behind = tap_phase > phase_top_q;
     assign tap_j      = gen_issue_q[3:1];
     assign tap_comp   = gen_issue_q[0];
@@ -555,7 +558,16 @@ module shape_top
         end
     end
 
-    assign sample_range = !gen_n_q[24] && (!work_q.known || gen_n_q[23:0] <= work_q.last);
+    // A sample lies in the stream, 0 <= n <= n_last, exactly when one of its taps
+    // holds a symbol of the stream. Test that instead of n, which wraps modulo 2^24.
+    always_comb begin
+        sample_range = 1'b0;
+        for (int j = 0; j < 8; j++) begin
+            if (j < 7 || tap_phase == 3'd0) begin
+                sample_range = sample_range || history[4'(tap_behind) + 4'(j)][3];
+            end
+        end
+    end
 
     // select the Farrow operands
     farrow_step_t       step;
