@@ -6,6 +6,8 @@ module fbuf_tb;
     localparam int  INC_UNITS = 52;
     localparam int  ADMIT_LATENCY = 2;
     localparam int  RING = 3840;
+    localparam int  CYCLES = 1 << 20;
+    localparam int  CHAIN_FRAME = 3839;
 
     logic        clk = 1'b0;
     logic        core_rst_n = 1'b0;
@@ -66,12 +68,13 @@ module fbuf_tb;
 
     // cycle counter and time of day per cycle
     int unsigned cycle = 0;
-    logic [63:0] tod_at [0:262143];
+    logic [63:0] tod_at [0:CYCLES-1];
     int errors = 0;
     int continued = 0;
     int pulse_min = 1000000;
     int pulse_max = 0;
     int checks = 0;
+    bit mutate = 1'b0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -102,14 +105,15 @@ module fbuf_tb;
     int          avail [8];
     int          taken_total [8];
 
+    // both terms modulo 2^56, the dibit count modulo 2^21
     function automatic bit continues(logic [63:0] ts, logic [63:0] stream_ts, int dibits);
-        logic signed [127:0] delta;
-        logic signed [127:0] target;
-        delta  = 128'(signed'(ts - stream_ts)) * 128'sd38400;
-        target = 128'(dibits) * 128'sd8 * (128'sd1 <<< 32);
-        delta  = delta - target;
-        if (delta < 0) delta = -delta;
-        return delta < (128'sd1 <<< 31);
+        logic [55:0] delta;
+        logic [55:0] target;
+        logic signed [55:0] difference;
+        delta      = 56'((ts - stream_ts) * 64'd38400);
+        target     = {21'(mutate ? dibits + 1 : dibits), 35'd0};
+        difference = signed'(delta - target);
+        return difference > -(56'sd1 <<< 31) && difference < (56'sd1 <<< 31);
     endfunction
 
     // pending frames in order, decided at their pulses
@@ -197,7 +201,7 @@ module fbuf_tb;
         end
     end
 
-    logic valid_at [0:262143];
+    logic valid_at [0:CYCLES-1];
     always @(negedge clk) begin
         valid_at[cycle] = time_valid;
     end
@@ -385,6 +389,7 @@ module fbuf_tb;
             used[c] = 0; tail[c] = 0; d_head[c] = 0; d_num[c] = 0; drops[c] = 0; admits[c] = 0;
             avail[c] = 0; taken_total[c] = 0;
         end
+        mutate = $test$plusargs("mutate");
 
         // reset: frame_ready low, rises at the third edge after release
         $display("fbuf_tb: reset");
@@ -514,6 +519,40 @@ module fbuf_tb;
         engine(0, 0, ended, value);
         checks++;
         if (!ended) fail("take from an empty queue must end");
+
+        // one stream of contiguous frames past 2^21 dibits, where its dibit count wraps
+        $display("fbuf_tb: stream past the dibit count wrap");
+        @(negedge clk);
+        tod = 64'h0000_0020_0000_0000;
+        send_frame(7, now_plus(100000000), CHAIN_FRAME);
+        settle();
+        skip(7, CHAIN_FRAME - 1);
+        while (d_num[7] == 1 && d_count[7][d_head[7]] < (1 << 21) + 4 * CHAIN_FRAME) begin
+            @(negedge clk);
+            tod = end_of(7) - 64'd400000000;
+            send_frame(7, end_of(7), CHAIN_FRAME, -1, 1'b0);
+            settle();
+            skip(7, CHAIN_FRAME);
+            if (d_count[7][d_head[7]] % (64 * CHAIN_FRAME) == 0) begin
+                $display("fbuf_tb: %0d dibits in the stream, cycle %0d", d_count[7][d_head[7]], cycle);
+            end
+        end
+        checks++;
+        if (d_num[7] != 1 || d_count[7][d_head[7]] < (1 << 21)) begin
+            fail($sformatf("stream stopped at %0d dibits", d_count[7][d_head[7]]));
+        end
+        check_descriptor(7);
+
+        // past the wrap, half a sample off still continues and a whole sample off does not
+        @(negedge clk);
+        tod = end_of(7) - 64'd400000000;
+        send_frame(7, end_of(7) + 64'd55000, 40, -1, 1'b0);
+        decided();
+        send_frame(7, end_of(7) + 64'd111848, 30, -1, 1'b0);
+        settle();
+        checks++;
+        if (d_num[7] != 2 || d_count[7][(d_head[7] + 1) % 5] != 30) fail("new stream after the wrap");
+        drain(7);
 
         $display("fbuf_tb: decision pulses %0d to %0d cycles after the header", pulse_min, pulse_max);
         $display("fbuf_tb: %0d checks, %0d continuations, %0d engine takes under traffic, %0d errors",

@@ -73,6 +73,7 @@ module sched_tb;
     int checks = 0;
     int starts = 0;
     int runs = 0;
+    bit mutate = 1'b0;
 
     task automatic fail(input string what);
         errors++;
@@ -140,13 +141,18 @@ module sched_tb;
         return 32'(value);
     endfunction
 
-    task automatic position(input logic [63:0] ts, input logic signed [31:0] adj,
+    // d saturated to 40 bits while waiting, modulo 2^48 while running
+    task automatic position(input logic [63:0] ts, input logic signed [31:0] adj, input bit running,
                             output logic signed [23:0] index, output logic [15:0] frac);
         logic signed [63:0]  d;
         logic signed [127:0] p;
         d = signed'(r_base - (ts + 64'(longint'(adj)) - 64'(G)));
-        if (d > 64'sd549755813887) d = 64'sd549755813887;
-        if (d < -64'sd549755813888) d = -64'sd549755813888;
+        if (running && !mutate) begin
+            d = 64'(signed'(d[47:0]));
+        end else begin
+            if (d > 64'sd549755813887) d = 64'sd549755813887;
+            if (d < -64'sd549755813888) d = -64'sd549755813888;
+        end
         p = 128'(d) * 128'sd38400;
         index = 24'(p >>> 32);
         frac  = p[31:16];
@@ -162,6 +168,17 @@ module sched_tb;
             r_base = prev_time + 64'(prev_span) * 64'd2;
         end
     end
+
+    // index steps of the stream that is carried across the wrap
+    localparam int WRAP_CARRIER = 6;
+    logic [23:0] last_run_index;
+    bit          have_last_run = 1'b0;
+    int          index_wraps = 0;
+    int          sign_wraps = 0;
+
+    function automatic logic [87:0] samples_ahead(input longint samples);
+        return 88'((samples << 32) / 38400) << 24;
+    endfunction
 
     // check each command
     always @(negedge clk) begin
@@ -184,14 +201,14 @@ module sched_tb;
                 if (delta < -33'sd1747) delta = -33'sd1747;
                 last_adj[c] = r_adj[c];
                 r_adj[c] = r_adj[c] + 32'(delta);
-                position(r_ts[c], r_adj[c], index, frac);
+                position(r_ts[c], r_adj[c], 1'b1, index, frac);
                 op = 2'd2;
             end else begin
                 r_adj[c] = target;
                 have = (q_ts[c].size() > 0);
                 if (have) begin
                     r_ts[c] = q_ts[c][0];
-                    position(r_ts[c], r_adj[c], index, frac);
+                    position(r_ts[c], r_adj[c], 1'b0, index, frac);
                     if (index >= 0) begin
                         op = 2'd1;
                         r_state[c] = 2'd2;
@@ -212,6 +229,17 @@ module sched_tb;
                 fail($sformatf("carrier %0d I %0d mu %0d expected I %0d mu %0d", c, signed'(eng_index), eng_frac, index, frac));
             end
             if (op != 2'd0 && eng_cqpsk != r_cqpsk[c]) fail($sformatf("carrier %0d cqpsk", c));
+            if (op == 2'd2 && c == WRAP_CARRIER && have_last_run) begin
+                logic [23:0] step;
+                step = eng_index - last_run_index;
+                if (step <= 24'd2 && eng_index < last_run_index) index_wraps++;
+                if (step <= 24'd2 && !eng_index[23] && last_run_index[23]) sign_wraps++;
+                if (step <= 24'd2 && eng_index[23] && !last_run_index[23]) sign_wraps++;
+            end
+            if (op == 2'd2 && c == WRAP_CARRIER) begin
+                last_run_index = eng_index;
+                have_last_run = 1'b1;
+            end
             if (op == 2'd2) begin
                 runs++;
                 r_runs[c]++;
@@ -259,6 +287,7 @@ module sched_tb;
             r_state[c] = 2'd0; r_adj[c] = 0; r_ts[c] = 0; r_cqpsk[c] = 1'b0; r_runs[c] = 0; end_after[c] = 0;
         end
         r_base = 64'd0;
+        mutate = $test$plusargs("mutate");
         acc = {32'd100, 32'd0, 24'd0};
         repeat (4) @(negedge clk);
         core_rst_n = 1'b1;
@@ -296,7 +325,8 @@ module sched_tb;
         trim   = '0;
         ticks(2);
 
-        // positions beyond the 40-bit range saturate, 400 s ahead and behind
+        // waiting positions beyond the 40-bit range saturate, 400 s ahead and behind, and
+        // the late stream then runs on with d modulo 2^48
         $display("sched_tb: saturated positions");
         frozen = 1'b0;
         ticks(1);
@@ -336,6 +366,25 @@ module sched_tb;
         ticks(50);
         for (int c = 0; c < 8; c++) end_after[c] = 5;
         ticks(20);
+
+        // a stream that runs on past 2^23 and 2^24 samples, reached by steps of the time
+        // base, and a step of 2^48 units that leaves the index modulo 2^24 unchanged
+        $display("sched_tb: index wrap of a running stream");
+        for (int c = 0; c < 8; c++) end_after[c] = 0;
+        ticks(10);
+        q_ts[WRAP_CARRIER].push_back(acc[87:24] + 64'(4 * 111848));
+        ticks(8);
+        acc = acc + samples_ahead((1 << 23) - 6 - longint'(last_run_index));
+        ticks(10);
+        acc = acc + samples_ahead((1 << 24) - 6 - longint'(last_run_index));
+        ticks(10);
+        acc = acc + (88'd1 << 72);
+        ticks(4);
+        end_after[WRAP_CARRIER] = r_runs[WRAP_CARRIER] + 2;
+        ticks(4);
+        $display("sched_tb: %0d wraps of I modulo 2^24, %0d sign changes", index_wraps, sign_wraps);
+        checks++;
+        if (index_wraps != 1 || sign_wraps != 2 || r_state[WRAP_CARRIER] != 2'd0) fail("index wrap");
 
         $display("sched_tb: %0d checks, %0d starts, %0d run slots, %0d errors", checks, starts, runs, errors);
         if (errors == 0 && starts >= 16) $display("SCHED_TB PASS");

@@ -18,8 +18,10 @@ diff -q "$OUT/shape_sine_rom.sv" rtl/shape_sine_rom.sv
 echo "== lint"
 verilator --lint-only -Wall tb/unit/shape_lint.vlt $RTL $MODELS --top-module shape_top
 
+# The testbench writes the stored stream index of a carrier to move it across the
+# index wrap, which gives the bank a second driver, so MULTIDRIVEN is waived here.
 echo "== build testbench"
-verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module shape_tb \
+verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-MULTIDRIVEN --top-module shape_tb \
     -Mdir "$OUT/obj" $RTL $MODELS tb/unit/shape_tb.sv > "$OUT/build.log"
 
 # run one vector set; the testbench prints SHAPE TB PASS only when every slot matched
@@ -40,6 +42,11 @@ run slow_ack +slots="$OUT/seed1/shape_slots.txt" +dibits="$OUT/seed1/shape_dibit
 python3 tb/unit/shape_vectors.py --seed 2 --ticks 2000 --out "$OUT/seed2"
 run second_seed +slots="$OUT/seed2/shape_slots.txt" +dibits="$OUT/seed2/shape_dibits.hex" \
     +lengths="$OUT/seed2/shape_lengths.hex"
+
+# streams moved across the wrap of n_e and n_last modulo 2^24, and across 2^23
+python3 tb/unit/shape_vectors.py --seed 3 --wrap --out "$OUT/wrap"
+run index_wrap +slots="$OUT/wrap/shape_slots.txt" +dibits="$OUT/wrap/shape_dibits.hex" \
+    +lengths="$OUT/wrap/shape_lengths.hex"
 
 # change one expected sample; the testbench must fail on it
 echo "== run bad_vector (must fail)"

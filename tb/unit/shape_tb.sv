@@ -167,6 +167,22 @@ module shape_tb;
         end
     end
 
+    // Move a carrier's stored n_e and n_last by a multiple of 8 samples, as if the
+    // stream had run that much longer, so that a short run crosses the index wrap.
+    bit          shift_now = 1'b0;
+    logic [2:0]  shift_carrier = '0;
+    logic [23:0] shift_amount = '0;
+    int          shifts = 0;
+
+    for (genvar c = 0; c < 8; c++) begin : g_shift
+        always @(posedge core_clk) begin
+            if (shift_now && shift_carrier == 3'(c)) begin
+                dut.u_store.g_bank[c].data_q[99:76] <= dut.u_store.g_bank[c].data_q[99:76] + shift_amount;
+                dut.u_store.g_bank[c].data_q[75:52] <= dut.u_store.g_bank[c].data_q[75:52] + shift_amount;
+            end
+        end
+    end
+
     // issue one command per slot
     always @(posedge core_clk) begin
         int op;
@@ -177,21 +193,23 @@ module shape_tb;
         int value_i;
         int value_q;
         int ended;
+        int moved;
         int fields;
 
         int next_count;
 
         next_count = tick_count == TICK_CYCLES - 1 ? 0 : tick_count + 1;
-        eng_cmd <= 1'b0;
+        eng_cmd   <= 1'b0;
+        shift_now <= 1'b0;
         if (rst_n && next_count % SLOT_CYCLES == 0 && next_count < 8 * SLOT_CYCLES) begin
             if (slot_open && !slot_loaded) begin
                 fail("no lane load in the slot");
             end
-            fields = $fscanf(slot_file, "%h %h %h %h %h %h %h %h\n",
-                             op, carrier, index, frac, cqpsk, value_i, value_q, ended);
-            if (fields != 8) begin
-                $display("shape_tb: %0d slots checked, %0d nonzero, %0d stream ends, %0d requests, %0d skips, latest finish at slot cycle %0d",
-                         checked, nonzero, ends_seen, requests, skips, worst_slot);
+            fields = $fscanf(slot_file, "%h %h %h %h %h %h %h %h %h\n",
+                             op, carrier, index, frac, cqpsk, value_i, value_q, ended, moved);
+            if (fields != 9) begin
+                $display("shape_tb: %0d slots checked, %0d nonzero, %0d stream ends, %0d requests, %0d skips, %0d index shifts, latest finish at slot cycle %0d",
+                         checked, nonzero, ends_seen, requests, skips, shifts, worst_slot);
                 if (errors == 0 && checked > 0) begin
                     $display("SHAPE TB PASS");
                     $finish;
@@ -214,6 +232,12 @@ module shape_tb;
                 expect_end   <= ended[0];
                 slot_carrier <= carrier;
                 slot_open    <= 1'b1;
+                if (moved != 0) begin
+                    shift_now     <= 1'b1;
+                    shift_carrier <= 3'(carrier);
+                    shift_amount  <= 24'(moved);
+                    shifts++;
+                end
                 slot_loaded  <= 1'b0;
                 if (carrier == 0 && (tick + 1) % 200 == 0) begin
                     $display("shape_tb: tick %0d, %0d slots checked, %0d errors", tick + 1, checked, errors);

@@ -2,8 +2,14 @@
 """Engine command and lane sample vectors for the shaping engine testbench.
 
 Every slot of every tick gets one line: op, carrier, index, fraction, CQPSK,
-the expected lane sample (I, Q) and whether the stream ends in that slot.
-The expected values come from the reference model in model/sla.
+the expected lane sample (I, Q), whether the stream ends in that slot, and a
+shift of the carrier's stream index. The expected values come from the
+reference model in model/sla.
+
+With --wrap, some streams are moved by a shift of 2^24 or 2^23 less a multiple
+of 8 samples after their start: the testbench adds the shift to the stored
+n_e and n_last, and every later index of the stream carries it, so the stream
+crosses the wrap of its indices while the samples stay those of the model.
 """
 import argparse
 import random
@@ -60,15 +66,25 @@ def index_step(rng):
     return -rng.randint(1, 3)
 
 
-def generate(ticks, seed):
+def index_shift(rng, length):
+    """Shift that moves a stream of ``length`` symbols across 2^24 or 2^23 during its run."""
+    wrap = 1 << 24 if rng.random() < 0.7 else 1 << 23
+    return wrap - 8 * rng.randint(1, length + 6)
+
+
+def generate(ticks, seed, wrap=False):
     rng = random.Random(seed)
     engines = [CarrierEngine() for _ in range(CARRIERS)]
     dibits = [[] for _ in range(CARRIERS)]
     lengths = [[] for _ in range(CARRIERS)]
     state = [("gap", rng.randint(0, 3)) for _ in range(CARRIERS)]
     index = [0] * CARRIERS
+    shift = [0] * CARRIERS
+    fresh = [False] * CARRIERS
     slots = []
     counts = {"start": 0, "run": 0, "idle": 0, "end": 0, "late": 0, "skip": 0, "far": 0, "after": 0}
+    if wrap:
+        counts["wrap"] = 0
 
     for tick in range(ticks):
         for c in range(CARRIERS):
@@ -77,6 +93,7 @@ def generate(ticks, seed):
             phase, left = state[c]
             ended = 0
             cqpsk = 0
+            moved = 0
 
             if phase == "after":
                 # a run after the end gives a zero sample and no second end
@@ -104,7 +121,13 @@ def generate(ticks, seed):
                 counts["skip"] += max(0, (index[c] - 1) // 8 - 7) > 0
                 counts["far"] += index[c] >= 40000
                 state[c] = ("run", 0)
+                shift[c] = 0
+                fresh[c] = not engine.ended
             else:
+                if wrap and fresh[c] and rng.random() < 0.6:
+                    moved = shift[c] = index_shift(rng, len(engine.source.dibits))
+                    counts["wrap"] += 1
+                fresh[c] = False
                 index[c] = max(0, index[c] + index_step(rng))
                 op = OP_RUN
                 sample = engine.run(index[c], mu)
@@ -115,7 +138,7 @@ def generate(ticks, seed):
                 counts["end"] += 1
                 state[c] = ("after", 2) if rng.random() < 0.2 else ("gap", rng.randint(0, 3))
 
-            slots.append((op, c, index[c], mu, cqpsk, sample[0], sample[1], ended))
+            slots.append((op, c, index[c] + shift[c], mu, cqpsk, sample[0], sample[1], ended, moved))
 
     return slots, dibits, lengths, counts
 
@@ -133,11 +156,12 @@ def main():
     parser.add_argument("--ticks", type=int, default=1200)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "shape")
+    parser.add_argument("--wrap", action="store_true", help="move some streams across the index wrap")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
-    print(f"shape_vectors: {args.ticks} ticks, seed {args.seed}")
-    slots, dibits, lengths, counts = generate(args.ticks, args.seed)
+    print(f"shape_vectors: {args.ticks} ticks, seed {args.seed}" + (", index wrap" if args.wrap else ""))
+    slots, dibits, lengths, counts = generate(args.ticks, args.seed, args.wrap)
 
     for c in range(CARRIERS):
         if len(dibits[c]) > DIBITS_PER_CARRIER or len(lengths[c]) > STREAMS_PER_CARRIER:
@@ -152,9 +176,9 @@ def main():
     write_memory(args.out / "shape_lengths.hex", length_words, 16, len(length_words))
 
     with open(args.out / "shape_slots.txt", "w") as handle:
-        for op, c, index, mu, cqpsk, value_i, value_q, ended in slots:
+        for op, c, index, mu, cqpsk, value_i, value_q, ended, moved in slots:
             handle.write(f"{op:x} {c:x} {index & 0xFFFFFF:06x} {mu:04x} {cqpsk:x} "
-                         f"{value_i & 0xFFFF:04x} {value_q & 0xFFFF:04x} {ended:x}\n")
+                         f"{value_i & 0xFFFF:04x} {value_q & 0xFFFF:04x} {ended:x} {moved:06x}\n")
 
     nonzero = sum(1 for s in slots if s[5] or s[6])
     print(f"shape_vectors: {len(slots)} slots, {nonzero} with a nonzero sample, " +
