@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before the RTL was written, against the requirements alone, by working concrete cases through it. Each finding below was shown by a failing case. The fix is in the specification, and the last column names the test or run that covers it. A second review of the plan added the cases S1 to S5.
+The plan was reviewed before the RTL was written, against the requirements alone, by working concrete cases through it. Each finding below was shown by a failing case. The fix is in the specification, and the last column names the test or run that covers it. A second review of the plan added the cases S1 to S5, and the cases F1 and F2 were found while the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,13 @@ The plan was reviewed before the RTL was written, against the requirements alone
      - serious
      - A continuing frame extends the last descriptor, with its dibits packed across the boundary. A new descriptor is used only after a gap.
      - bench run ``admission`` (40 contiguous short frames on one carrier)
+   * - F1
+     - A control channel sends contiguous frames for hours, but a continuing frame keeps its stream's timestamp, so the scheduler's 40-bit distance saturated after 128 s and the stream stopped advancing.
+     - serious
+     - A running stream keeps its distance modulo 2^48 and its indices modulo 2^24, and the engine and the frame buffer compare them as modular differences. The stream dibit count is 21 bits, modulo 2^21.
+     - model tests across the wraps (551 contiguous frames, 441 s); ``tb/unit/fbuf_test.sh``, ``tb/unit/sched_test.sh`` and the wrap vectors of ``tb/unit/shape_check.sh``
+   * - F2
+     - Flat synthesis merged the eight lanes' equal txclk flip-flops into one, so one register drove every txclk pin and each lane's data no longer left on the same leaf as its clock.
+     - serious
+     - The lane output flip-flops are kept in synthesis.
+     - ``scripts/check_floorplan.py`` (every lane pin has its own output register)

@@ -42,7 +42,7 @@ Bringing the block up
 4. Send frames. A frame is admitted at its header, and a frame that starts at the running end time of the carrier's stream continues it.
 5. Arm captures through ``CAPTURE_CONTROL`` while a carrier streams. With the reset gains one accepted capture moves the trim by the measured error, and the live stream follows the new trim by at most 1/64 sample per tick.
 
-A stream of contiguous frames is limited in length by the widths of the scheduler's and the engine's indices (about 128 s). Contiguous traffic, such as a control channel, must contain a gap at least that often until this limit is removed.
+A stream of contiguous frames, such as a control channel, can run indefinitely: the scheduler's and the engine's indices are kept modulo 2^24 samples. A step of the time of day by 2^23 samples (218 s) or more while a stream runs is seen modulo that range.
 
 Hand-off views
 --------------
