@@ -11,7 +11,7 @@ Around the design the bench places these models:
    * - Model
      - What it does
    * - Clocks
-     - core_clk at ``+period_ns`` (12.056 ns), ring_clk at 50 ns with a phase drawn from the seed, and fb_clk at 24.112 ns offset by up to 20 ppm and given its own phase, both drawn from the seed.
+     - core_clk at ``+period_ns`` (12.056 ns), ring_clk at 50 ns with a phase drawn from the seed, and fb_clk at 24.112 ns offset by up to 20 ppm and given its own phase, both drawn from the seed. core_clk can be held low for a reset taken without a clock.
    * - Frame source
      - Sends frames on ``frame_data``/``frame_valid`` and follows ``frame_ready``. Words are driven at the core_clk falling edge.
    * - Ring master and checker
@@ -67,7 +67,7 @@ The model's flat test rejects about one random C4FM capture in five, so ``loopba
 Runs
 ----
 
-The eight runs together take about 34 s on the RTL, as built by the sign-off command (each run's time is in the table). Most of it is the design itself, whose clock gates Verilator evaluates as separate clocks, at about 17 ticks per second.
+The eight runs together take about 38 s on the RTL, as built by the sign-off command (each run's time is in the table). Most of it is the design itself, whose clock gates Verilator evaluates as separate clocks, at about 17 ticks per second.
 
 .. list-table::
    :header-rows: 1
@@ -79,31 +79,31 @@ The eight runs together take about 34 s on the RTL, as built by the sign-off com
    * - ``workload``
      - All eight carriers stream contiguous frames from one timestamp, C4FM on the even carriers and CQPSK on the odd ones, for 30 ticks. Every lane sample is checked against the model. Prints ``lane_cycles_per_sample`` (core cycles per txclk pair on the worst lane), ``launch_latency_cycles`` and ``launch_spread_cycles``. The generator checks that the model's contiguous frames equal one frame of the joined dibits. This run gives the activity for power.
      - throughput, latency, spread, R7
-     - 1.8 s
+     - 2.9 s
    * - ``trim_slew``
      - Contiguous frames on carriers 0 (C4FM) and 4 (CQPSK) against the model, with full samples across each join. ``TRIM_1`` and ``OFFSET_2`` are written during their streams and the output follows the model's slew of at most 1/64 sample per tick. Late frames on carriers 3 and 5 join their streams in progress, 43 and 48 samples in. Carrier 5's stream ends at tick 23, and a new frame starts a second stream at tick 37.
      - S1, R7
-     - 2.5 s
+     - 3.7 s
    * - ``admission``
-     - A frame before the time is valid. Carrier 2 is filled with 3,840 dibits 700 ms ahead while five carriers start to stream, then gets frames with no room, and the streaming carriers' contiguous frames follow. Carrier 5 gets a frame over 800 ms ahead, one already ended, one of zero length and one over 3,840 dibits. Carrier 7 takes 40 contiguous short frames in one descriptor, four more streams and drops the next. The streaming carriers launch in their cycles, sample for sample, and every count is checked.
-     - R4, S2, S5
-     - 1.0 s
+     - A frame before the time is valid. Carrier 2 is filled with 3,840 dibits 700 ms ahead while five carriers start to stream, then gets frames with no room, and the streaming carriers' contiguous frames follow. Carrier 5 gets a frame over 800 ms ahead, one already ended, one of zero length and one over 3,840 dibits. Carrier 7 takes 40 contiguous short frames in one descriptor, four more streams and drops the next. The streaming carriers launch in their cycles, sample for sample, and every count is checked. A core reset is then asserted and released while core_clk is stopped, with five carriers streaming, and every lane must stay zero for two ticks after it. Last, every carrier is given an ``OFFSET_c`` of -200 samples and five frames: four that have ended once the offset applies, and one that launches seven ticks later. The ended frames retire one per tick, so the head descriptor passes all five slots. ``CARRIER_STATUS_c`` is read throughout and must show waiting or active, never idle, and the last frame must launch in its tick.
+     - R4, S2, S5, queue
+     - 2.2 s
    * - ``loopback``
      - C4FM on carrier 0 and CQPSK on carrier 1. Three captures in a row of a 100 us loop with ``NOMINAL_0`` 2 us short, captures of 200 and 400 us loops on carrier 1 (the first after an fb reset just before the feedback capture starts), and a 250 us loop with ``NOMINAL_0`` at 15 us, nine samples outside the lag window. Every accepted capture must measure the loop within 500 ns, move the trim by exactly ``CAPTURE_ERROR`` (reset gains), and on a repeated capture by less than 500 ns. The loop outside the window must be rejected with the trim unchanged. Prints ``loopback_error_ns``.
      - R1, R2, R3, R6, S3
-     - 18.9 s
+     - 19.7 s
    * - ``timebase``
      - An edge with no second pending is ignored. ``GPS_SECOND`` and an edge acquire the time. Corrections clamp at 65,535 and -65,536. An edge on time after the time is set 20 us before a second is accepted. Against an exact anchor, an edge 600 cycles late is accepted inside a window set between 600 and 601 cycles, and one 601 cycles late is rejected and counted. A spurious edge 300 ms into a second is rejected, the time is not stepped, and a stream launches in its tick after it. Missing edges leave the time running. Three consistent rejected edges re-acquire to a written ``GPS_SECOND``, and an edge after that is accepted. ``TIME_STATUS``, ``INCREMENT`` and the time are checked at each step.
      - R5, S2
-     - 1.4 s
+     - 1.9 s
    * - ``resets``
      - Random traffic from a random start (seed), then all three resets together at their minimum lengths, then each alone at its minimum length, with every register checked. In traffic (four streams, ring accesses, a capture collecting): an fb reset aborts the capture (``CAPTURE_STATUS`` bit 3, trim unchanged), a ring reset during a write leaves the register old or new and the streams running, and a core reset during a frame, a ring write and a capture returns everything to reset. After each reset an access in the first allowed cycle: a frame header as ``frame_ready`` rises on the third core_clk edge, and a ring packet on the fourth ring_clk edge.
      - R6, S4
-     - 1.6 s
+     - 1.7 s
    * - ``reset_sweep``
      - A ring reset asserted in each of 20 ring cycles of a write, after a time set: the register ends old or new and the time set is not repeated. A core reset in each of 48 core cycles from a write's command byte: the register is at reset unless the node served the write, and the time set before it is not repeated. An fb reset at six points 18 ns apart (one and a half fb_clk half periods), from the first beat of a feedback sample, over the four beats and the crossing, while a capture collects: the capture is aborted and flagged, with the trim unchanged.
      - R6, S4
-     - 6.0 s
+     - 5.3 s
    * - ``ring``
      - The reset value of every register, reads and writes of every writable register with two patterns, writes to read-only and unmapped addresses (0x0F, 0x30 to 0xFF) ignored, unmapped reads 0, ``TOD_FRACTION`` latched by ``TOD_SECONDS``, ``CARRIER_STATUS_c`` cleared by a write, packets for the 31 other node ids and a packet already done returned unchanged, eight packets back to back, and stray bytes passed. The through bus is compared over the whole run.
      - register map, through bus
@@ -144,6 +144,12 @@ Each run prints ``CHECK <name> pass`` or an error for these checks.
    * - R6 ring sweep, R6 core sweep, R6 fb sweep
      - ``reset_sweep``
      - The sweeps across transfers between clocks.
+   * - reset without clock
+     - ``admission``
+     - Every lane is zero after a core reset taken while core_clk was stopped in the middle of five streams.
+   * - queue
+     - ``admission``
+     - Ended frames retire one per tick through every descriptor slot, each carrier reads waiting or active while its queue holds a frame, and the frame behind them launches in its tick.
    * - R7
      - ``workload``, ``trim_slew``
      - Contiguous frames match, sample for sample, the model of one frame of the joined dibits.
@@ -191,6 +197,7 @@ What is not tested
 - Only the default ``CIC_ORDER`` is simulated, since the bench does not override parameters. Vectors exist for orders 3, 4 and 5.
 - The model's ``ADMIT_LATENCY`` (cycles from a header to its decision) only matters within a few cycles of an admission limit, and no scenario places a frame that close.
 - A ring write to ``TRIM_c`` in the cycle of a servo update, a capture armed while one is busy, a write to ``GPS_SECOND`` in the cycle of an acquiring edge, and a continuing frame decided in the cycle in which the engine takes the last dibit are not placed to the cycle.
+- The estimator's run time is not checked, only its results, because the specification gives no cycle count for it.
 - The flat-reference rejection is not forced. The loop outside the lag window is rejected by either flag.
 - Frames that cross the 800 ms limit or the end of a frame by only a few cycles are not sent.
 - A core reset during a feedback sample is not swept, because nothing after it can see a stale sample once the core has cleared the capture. An fb reset between captures, away from a capture, is not followed by a capture.

@@ -108,6 +108,7 @@ module cleburne_sla_tb;
     int     dump_from = 0;
     int     dump_ticks = 0;
     int     cic_order = 4;
+    bit     core_clk_stopped = 1'b0;
     int unsigned rng_state = 32'h1234_5678;
 
     // R1 to R7 and other named checks
@@ -212,7 +213,7 @@ module cleburne_sla_tb;
         fork
             forever begin
                 #(core_period / 2.0);
-                core_clk = ~core_clk;
+                if (!core_clk_stopped || core_clk) core_clk = ~core_clk;
             end
             begin
                 #(fb_phase);
@@ -250,6 +251,12 @@ module cleburne_sla_tb;
             reset_cycles = 0;
             cyc = release_edges - 2;
         end
+    end
+
+    // restart the count at the assertion too, for a reset taken while core_clk is stopped
+    always @(negedge core_rst_n) begin
+        release_edges = 0;
+        cyc = -1000;
     end
 
     task automatic wait_cycle(longint target);

@@ -89,6 +89,112 @@
         for (int lane = 0; lane < 8; lane++) if (lane != 2) others += lane_errors[lane];
         named_check("R4", others == 0 && errors == 0,
                     "carrier 2 overfilled and every drop rule used; the other carriers launch in their cycles and every count is right");
+        core_reset_clock_stopped();
+        queue_retire();
+    endtask
+
+    // A core reset asserted while core_clk is stopped, as when the clock
+    // source is lost, and released before the clock returns. Five carriers
+    // stream up to the reset; every lane must be zero after it.
+    task automatic core_reset_clock_stopped();
+        int errors_before;
+        errors_before = errors;
+        progress("core reset while core_clk is stopped, five carriers streaming");
+        @(negedge core_clk);
+        core_clk_stopped = 1'b1;
+        #(core_period);
+        core_rst_n = 1'b0;
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+        #(core_period);
+        core_clk_stopped = 1'b0;
+        wait_cycle(0);
+        for (int lane = 0; lane < 8; lane++) lane_first_nonzero[lane] = -1;
+        wait_ticks(2);
+        for (int lane = 0; lane < 8; lane++) begin
+            if (lane_first_nonzero[lane] >= 0) begin
+                fail($sformatf("lane %0d: nonzero sample at cycle %0d after a core reset, with no stream",
+                               lane, lane_first_nonzero[lane]));
+            end
+        end
+        reg_expect(REG_TIME_STATUS, 32'h0000_0003, 32'h0, "after a core reset with core_clk stopped");
+        for (int c = 0; c < 8; c++) begin
+            reg_expect(REG_CARRIER_STATUS + 8'(c), 32'h00FF_FF07, 32'h0, "after a core reset with core_clk stopped");
+        end
+        named_check("reset without clock", errors == errors_before,
+                    "every lane zero for two ticks after a core reset taken while core_clk was stopped");
+    endtask
+
+    // Each carrier queues four frames that have ended once a large negative
+    // offset applies, then one on time. The ended frames are retired one per
+    // tick, so the head descriptor passes every slot of the ring, and the
+    // carrier reads waiting, never idle, while its queue holds a frame.
+    task automatic queue_retire();
+        localparam int ENDED = 4;
+        logic [31:0] offset;
+        logic [63:0] base;
+        logic [63:0] words [$];
+        longint first_tick;
+        longint match_tick;
+        int errors_before;
+        int reads;
+
+        errors_before = errors;
+        progress("ended frames retired from a full descriptor ring, then a launch on every carrier");
+        offset = 32'(-longint'(200.0 * SAMPLE_UNITS));
+        set_time(32'd1200, 32'h0);
+        for (int c = 0; c < 8; c++) reg_write(REG_OFFSET + 8'(c), offset);
+
+        // send the frames early in one tick period
+        first_tick = cyc / TICK_CYCLES + 1;
+        match_tick = first_tick + 7;
+        wait_cycle(first_tick * TICK_CYCLES + 100);
+        base = tod_at(cyc) + 64'(longint'(4.0 * SAMPLE_UNITS));
+        for (int n = 0; n < ENDED; n++) begin
+            for (int c = 0; c < 8; c++) begin
+                make_frame(c, base + 64'(longint'(2.0 * n * SAMPLE_UNITS)), 4, words);
+                send_frame(words);
+            end
+        end
+        for (int c = 0; c < 8; c++) begin
+            logic [63:0] ts;
+            ts = tod_at(match_tick * TICK_CYCLES) - 64'(longint'(0.5 * SAMPLE_UNITS))
+                 + 64'(group_delay(cic_order)) - 64'($signed(offset));
+            make_frame(c, ts, 8, words);
+            send_frame(words);
+            lane_first_nonzero[c] = -1;
+        end
+        if (cyc >= (first_tick + 1) * TICK_CYCLES) fail("queue frames still sending after their tick period");
+
+        // every carrier waits or streams from the first tick that sees its frames
+        wait_cycle((first_tick + 1) * TICK_CYCLES + 100);
+        reads = 0;
+        while (cyc < (match_tick - 1) * TICK_CYCLES) begin
+            for (int c = 0; c < 8; c++) begin
+                logic [31:0] status;
+                reg_read(REG_CARRIER_STATUS + 8'(c), status);
+                reads++;
+                if (status[1:0] == 2'd0) begin
+                    fail($sformatf("carrier %0d reads idle in tick %0d while its queue holds frames",
+                                   c, cyc / TICK_CYCLES));
+                end
+            end
+        end
+        progress($sformatf("%0d status reads while the ended frames retired", reads));
+
+        // the on-time frame launches in its tick on every carrier
+        wait_cycle((match_tick + 1) * TICK_CYCLES + 200);
+        for (int c = 0; c < 8; c++) begin
+            if (lane_first_nonzero[c] < match_tick * TICK_CYCLES + LANE_LATENCY
+                || lane_first_nonzero[c] >= (match_tick + 1) * TICK_CYCLES + LANE_LATENCY) begin
+                fail($sformatf("carrier %0d: first nonzero beat in cycle %0d, expected in the tick from cycle %0d",
+                               c, lane_first_nonzero[c], match_tick * TICK_CYCLES + LANE_LATENCY));
+            end
+            reg_expect(REG_CARRIER_STATUS + 8'(c), 32'h00FF_FF03, 32'h0005_0002,
+                       "five frames admitted and the last one streaming");
+        end
+        named_check("queue", errors == errors_before,
+                    "four ended frames retired per carrier through every descriptor slot, status waiting throughout, then a launch in its tick");
     endtask
 
     // ------------------------------------------------------------------
