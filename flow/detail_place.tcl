@@ -36,8 +36,11 @@ foreach inst [$block getInsts] {
 }
 puts "detail_place: $inserted SRAM address and mask drivers inserted"
 
-# Repair slew, capacitance and long wires from placement
-repair_design
+# Repair slew, capacitance and long wires from placement. Buffer the high-fanout nets
+# (resets, scan enable, clock-gate enables) by gain first: without it repair_design
+# had not finished its first pass over 86,000 nets after 30 minutes, and with it the
+# whole repair takes about 8.
+repair_design -buffer_gain 4.0
 
 # Legalize, keeping tie cells clear of their neighbours to avoid npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

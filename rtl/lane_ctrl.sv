@@ -43,6 +43,9 @@ module lane_ctrl #(
     // decode the tick count one cycle ahead
     assign segment_next = tick_count[1:0] + 2'd2;
 
+    // Keep each lane's schedule registers. Flat synthesis would otherwise merge the eight
+    // lanes' equal registers into one, whose fanout across the die then misses the period.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_q           <= 4'd0;
