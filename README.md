@@ -4,7 +4,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 
 ![Placed layout](runs/layout_placed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench are complete and pass. The flow runs through scan stitching and global placement on the designed floorplan. Detailed placement, the clock tree, routing, the GDS and the whole sign-off run have not been run yet.
+**Status: not signed off.** The RTL, its reference model and testbench are complete and pass, with 27 of 30 mutants caught. The flow runs through detailed placement on the designed floorplan, where core_clk misses setup at ss by 3.48 ns. The clock tree, routing, the GDS and the whole sign-off run have not been run yet. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -14,11 +14,13 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | Launch latency, time match to pins | at most 24 cycles, equal for all carriers | 22 | bench `workload` |
 | Launch spread, equal offsets and trims | 0 cycles | 0 | bench `workload` |
 | One loopback capture | within 500 ns | 48.8 ns worst | bench `loopback` |
-| Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst | `model/corr_montecarlo.py` |
-| Cell count | about 37,000 placed (ceiling 74,000) | see runs/ | runs/r01_first_count.rst |
-| Utilization at the floorplan | 46% | see runs/ | runs/ |
-| Setup at ss, both modes | met | not measured yet | |
-| Hold at ss and ff, both modes | met | not measured yet | |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
+| Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py` |
+| Cell count | about 37,000 placed (ceiling 74,000) | 85,242 after synthesis, 14,945 flip-flops | runs/r02_global_place.rst |
+| Utilization at the floorplan | 46% | 45.98%, core 3,106.4 x 1,553.1 um, die 3,146.9 x 1,596.6 um | runs/r02_global_place.rst |
+| Setup at ss, func | met | -3.48 ns after detailed placement (no clock tree) | runs/r03_detail_place.rst |
+| Setup at ss, shift | met | met (TNS 0) after detailed placement | runs/r03_detail_place.rst |
+| Hold at ss and ff, func | met | core_clk +0.05 ns at ff; fb_clk -0.18 ns at ff | runs/r03_detail_place.rst |
 | core_clk skew, insertion | 0.6 ns, 3.5 ns | no clock tree yet | |
 | Lane pins to txclk | within 300 ps at ss and ff | no clock tree yet | |
 | Static IR drop | 3% per rail | not run | |
