@@ -81,6 +81,15 @@ module corr_engine (
         T_STEP_LOW
     } tag_t;
 
+    // parabola vertex operands of one metric triple
+    typedef struct packed {
+        logic        start;
+        logic        equal;
+        logic        lower;
+        logic [27:0] magnitude;
+        logic [27:0] curvature;
+    } vertex_t;
+
     localparam logic signed [17:0] SAMPLE_CYCLES = 18'sd2160;
     localparam logic signed [17:0] TAU_SCALE     = 18'sd106050;
     localparam logic signed [16:0] COARSE_STEP   = 17'sd4096;
@@ -124,9 +133,8 @@ module corr_engine (
     logic signed [4:0]  best_k_q;
     logic [26:0]        previous_q;
     logic [26:0]        before_q;
-    logic [26:0]        left_q;
     logic [26:0]        centre_q;
-    logic [26:0]        right_q;
+    vertex_t            vertex_q;
     logic [1:0]         fine_count_q;
     logic               vertex_fine_q;
     logic signed [16:0] fraction_q;
@@ -194,8 +202,10 @@ module corr_engine (
     endfunction
 
     // Farrow coefficients of the window, 6 times the cubic through four samples.
-    // Slots 0, 3, 6 and 9 work on I and the slot after each on Q, so one set of
-    // adders serves both components.
+    // Slot 0 takes k3 of I and slot 1 that of Q. The Horner coefficient is formed a
+    // slot ahead of its step and registered, which keeps the coefficient adders out
+    // of the path from the multiplier output back to its input. Slots 2, 5 and 8
+    // prepare I and the slot after each Q, so one set of adders serves both.
     logic               use_q;
     logic signed [18:0] ym;
     logic signed [18:0] y0;
@@ -208,7 +218,7 @@ module corr_engine (
     logic signed [18:0] k1;
     logic signed [18:0] k0;
 
-    assign use_q = slot_q == 4'd1 || slot_q == 4'd4 || slot_q == 4'd7 || slot_q == 4'd10;
+    assign use_q = slot_q == 4'd1 || slot_q == 4'd3 || slot_q == 4'd6 || slot_q == 4'd9;
     assign ym    = reduce(use_q ? window_q[0][15:0] : window_q[0][31:16]);
     assign y0    = reduce(use_q ? window_q[1][15:0] : window_q[1][31:16]);
     assign y1    = reduce(use_q ? window_q[2][15:0] : window_q[2][31:16]);
@@ -230,19 +240,19 @@ module corr_engine (
     assign base_offset       = 5'(negative_fraction >>> 15);
     assign mu                = $signed({2'b00, negative_fraction[14:0], 1'b0});
 
-    // Horner step: previous product plus the next coefficient
-    logic signed [18:0] horner_k;
+    // Horner step: previous product plus the coefficient prepared in the slot before
+    logic signed [18:0] horner_k_q;
     logic signed [17:0] horner;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         case (slot_q)
-            4'd3, 4'd4: horner_k = k2;
-            4'd6, 4'd7: horner_k = k1;
-            default:    horner_k = k0;
+            4'd2, 4'd3: horner_k_q <= k2;
+            4'd5, 4'd6: horner_k_q <= k1;
+            default:    horner_k_q <= k0;
         endcase
     end
 
-    assign horner = sat18(21'(product >>> 16) + 21'(horner_k));
+    assign horner = sat18(21'(product >>> 16) + 21'(horner_k_q));
 
     // feedback sample of the running evaluation
     logic signed [17:0] fb_i;
@@ -579,29 +589,29 @@ module corr_engine (
     assign measured = 25'(corr_q_q >>> 11);
     assign trim_sum = 38'($signed(trim)) + $signed(ref_energy_q[37:0]);
 
-    // parabola vertex operands
-    logic [26:0]        vertex_left;
-    logic [26:0]        vertex_centre;
-    logic [26:0]        vertex_right;
-    logic signed [28:0] vertex_difference;
-    logic signed [28:0] vertex_curvature;
-    logic [27:0]        vertex_magnitude;
+    // Vertex operands of the last three metrics (L, M, R), registered when the triple
+    // is taken for a vertex. The divider start and the step direction then come from
+    // registers, away from the subtractors. 2M - L - R > |L - R| holds exactly when M
+    // is above both L and R, so the start needs only two compares.
+    vertex_t            window_vertex;
+
+    always_comb begin
+        window_vertex.equal     = before_q == metric_q;
+        window_vertex.lower     = before_q < metric_q;
+        window_vertex.magnitude = window_vertex.lower ? 28'(metric_q - before_q) : 28'(before_q - metric_q);
+        window_vertex.curvature = {previous_q, 1'b0} - 28'(before_q) - 28'(metric_q);
+        window_vertex.start     = !window_vertex.equal && previous_q > before_q && previous_q > metric_q;
+    end
+
     logic [11:0]        vertex_half;
     logic [11:0]        vertex_offset;
     logic signed [16:0] vertex_signed;
 
-    assign vertex_left       = vertex_fine_q ? before_q : left_q;
-    assign vertex_centre     = vertex_fine_q ? previous_q : centre_q;
-    assign vertex_right      = vertex_fine_q ? metric_q : right_q;
-    assign vertex_difference = $signed({2'b00, vertex_left}) - $signed({2'b00, vertex_right});
-    assign vertex_curvature  = $signed({1'b0, vertex_centre, 1'b0}) - $signed({2'b00, vertex_left})
-                               - $signed({2'b00, vertex_right});
-    assign vertex_magnitude  = vertex_difference[28] ? 28'(-vertex_difference) : vertex_difference[27:0];
-    assign vertex_half       = vertex_fine_q ? 12'd512 : 12'd2048;
-    assign vertex_offset     = (state_q == S_VERTEX) ? vertex_half : div_quotient[11:0];
-    assign vertex_signed     = vertex_difference == 29'sd0 ? 17'sd0
-                               : vertex_difference[28] ? $signed({5'd0, vertex_offset})
-                                                       : -$signed({5'd0, vertex_offset});
+    assign vertex_half   = vertex_fine_q ? 12'd512 : 12'd2048;
+    assign vertex_offset = (state_q == S_VERTEX) ? vertex_half : div_quotient[11:0];
+    assign vertex_signed = vertex_q.equal ? 17'sd0
+                           : vertex_q.lower ? $signed({5'd0, vertex_offset})
+                                            : -$signed({5'd0, vertex_offset});
 
     logic signed [16:0] vertex_base;
     logic signed [16:0] vertex_target;
@@ -618,10 +628,9 @@ module corr_engine (
             div_start = 1'b1;
         end
         if (state_q == S_VERTEX) begin
-            div_dividend = vertex_fine_q ? {13'd0, vertex_magnitude, 9'd0} : {11'd0, vertex_magnitude, 11'd0};
-            div_divisor  = vertex_curvature[27:0];
-            div_start    = vertex_difference != 29'sd0
-                           && vertex_curvature > $signed({1'b0, vertex_magnitude});
+            div_dividend = vertex_fine_q ? {13'd0, vertex_q.magnitude, 9'd0} : {11'd0, vertex_q.magnitude, 11'd0};
+            div_divisor  = vertex_q.curvature;
+            div_start    = vertex_q.start;
         end
     end
 
@@ -649,9 +658,8 @@ module corr_engine (
             best_k_q         <= 5'sd0;
             previous_q       <= 27'd0;
             before_q         <= 27'd0;
-            left_q           <= 27'd0;
             centre_q         <= 27'd0;
-            right_q          <= 27'd0;
+            vertex_q         <= '0;
             fine_count_q     <= 2'd0;
             vertex_fine_q    <= 1'b0;
             fraction_q       <= 17'sd0;
@@ -788,9 +796,8 @@ module corr_engine (
                             previous_q <= metric_q;
                             if (coarse_k_q >= -5'sd6
                                 && (coarse_k_q == -5'sd6 || previous_q > centre_q)) begin
-                                left_q   <= before_q;
                                 centre_q <= previous_q;
-                                right_q  <= metric_q;
+                                vertex_q <= window_vertex;
                                 best_k_q <= coarse_k_q - 5'sd1;
                             end
                             coarse_k_q      <= coarse_k_q + 5'sd1;
@@ -849,6 +856,7 @@ module corr_engine (
 
                 // fractional refinement
                 S_FINE_DECIDE: begin
+                    vertex_q <= window_vertex;
                     if (previous_q >= before_q && previous_q >= metric_q) begin
                         vertex_fine_q <= 1'b1;
                         state_q       <= S_VERTEX;
