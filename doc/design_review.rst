@@ -41,7 +41,7 @@ The plan was reviewed before the RTL was written, against the requirements alone
      - After an odd number of ring accesses a reset of one side alone made the other side repeat or invent an access, and an fb reset during a capture added a false sample.
      - serious
      - Both ends of each crossing are reset when either domain is. A capture in progress at an fb reset is aborted and flagged. Each reset's minimum length covers both sides.
-     - bench run ``resets``
+     - bench runs ``resets`` and ``reset_sweep`` (each reset swept across a ring access and a feedback sample)
    * - R7
      - Contiguous frames on one carrier overlap by the shaping filter's span, so keeping the first launched the second late and switching cut symbols.
      - serious
@@ -91,7 +91,7 @@ The plan was reviewed before the RTL was written, against the requirements alone
      - After an odd number of ring accesses a ring reset alone could invent an access in the core, or drop a write enable near an edge and corrupt a live register.
      - serious
      - In the surviving domain the reset copy is asserted synchronously and only blocks new requests. The request path is two stages longer than the reset path, and held data are not reset.
-     - bench run ``resets`` (ring reset in every cycle of an access)
+     - bench run ``reset_sweep`` (ring reset in each of 20 ring cycles of a write); ``tb/unit/ring_test.sh`` with a synchronizer model that takes a changed input one edge late at random
    * - S5
      - With 16 descriptor words per carrier, short frames filled the descriptors long before the dibit store, covering 160 ms at best.
      - serious
