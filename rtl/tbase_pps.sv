@@ -36,7 +36,8 @@ module tbase_pps (
     logic [31:0] frac_q;
     logic [31:0] second_q;
     logic [1:0]  second_step_q;
-    logic [9:0]  latency_q;
+    logic signed [32:0] error_q;
+    logic signed [31:0] spread_q;
     logic [33:0] inc_triple_q;
     logic [31:0] inc_up_q;
     logic [31:0] inc_down_q;
@@ -84,6 +85,23 @@ module tbase_pps (
 
     assign inc_triple = {2'd0, inc} + {1'b0, inc, 1'b0};
 
+    // Take the phase error and the spread from their own sums of the prediction's
+    // operands, so both are registered at the edge and the decision cycle only
+    // compares them with the window. The error's sign needs a borrow that depends
+    // on whether the prediction wrapped. The last rejected phase is safe to read
+    // here because two edges are at least two cycles apart.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [57:0]        error_sum;
+    logic [55:0]        spread_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic               error_borrow;
+    logic signed [32:0] error;
+
+    assign error_sum    = {2'd0, predict_base} + {2'd0, predict_step} - {24'd0, inc_triple[33:24], 24'd0};
+    assign error_borrow = predict_carry ? ~error_sum[56] : error_sum[57];
+    assign error        = {predict[55] | error_borrow, error_sum[55:24]};
+    assign spread_sum   = predict_base + predict_step - {prev_frac_q, 24'd0};
+
     // capture the prediction at the edge
     clk_gate u_stage_gate (
         .clk     (clk),
@@ -96,7 +114,8 @@ module tbase_pps (
         frac_q        <= predict[55:24];
         second_q      <= second_base;
         second_step_q <= {1'b0, predict_carry} + {1'b0, predict[55]};
-        latency_q     <= inc_triple[33:24];
+        error_q       <= error;
+        spread_q      <= spread_sum[55:24];
         inc_triple_q  <= inc_triple;
         inc_up_q      <= inc + 32'd65536;
         inc_down_q    <= inc - 32'd65535;
@@ -111,57 +130,38 @@ module tbase_pps (
     end
 
     // judge the edge
-    logic signed [34:0] frac_wide;
-    logic signed [34:0] prev_wide;
-    logic signed [34:0] latency_wide;
+    logic signed [34:0] error_wide;
+    logic signed [34:0] spread_wide;
     logic signed [34:0] window_wide;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [34:0] error_high;
     logic signed [34:0] error_low;
     logic signed [34:0] spread_high;
     logic signed [34:0] spread_low;
-    logic signed [34:0] spread_up_high;
-    logic signed [34:0] spread_up_low;
-    logic signed [34:0] spread_down_high;
-    logic signed [34:0] spread_down_low;
     logic signed [34:0] clamp_high;
     logic signed [34:0] clamp_low;
     /* verilator lint_on UNUSEDSIGNAL */
     logic               in_window;
     logic               consistent;
 
-    assign frac_wide    = 35'(signed'(frac_q));
-    assign prev_wide    = 35'(signed'(prev_frac_q));
-    assign latency_wide = {25'd0, latency_q};
-    assign window_wide  = {3'd0, pps_window};
+    assign error_wide  = 35'(error_q);
+    assign spread_wide = 35'(spread_q);
+    assign window_wide = {3'd0, pps_window};
 
-    // Each bound is one three-operand sum, so a carry-save stage feeds a single adder.
-    assign error_high  = window_wide + latency_wide - frac_wide;
-    assign error_low   = frac_wide - latency_wide + window_wide;
-    // The phase difference to the last rejected edge wraps at 32 bits, so the
-    // unwrapped difference is also tested one turn up and one turn down.
-    assign spread_high      = window_wide + prev_wide - frac_wide;
-    assign spread_low       = frac_wide - prev_wide + window_wide;
-    assign spread_up_high   = window_wide + prev_wide - frac_wide + 35'sh1_0000_0000;
-    assign spread_up_low    = frac_wide - prev_wide + window_wide - 35'sh1_0000_0000;
-    assign spread_down_high = window_wide + prev_wide - frac_wide - 35'sh1_0000_0000;
-    assign spread_down_low  = frac_wide - prev_wide + window_wide + 35'sh1_0000_0000;
-    assign clamp_high  = frac_wide - latency_wide - 35'sd262144;
-    assign clamp_low   = frac_wide - latency_wide + 35'sd262144;
+    assign error_high  = window_wide - error_wide;
+    assign error_low   = window_wide + error_wide;
+    assign spread_high = window_wide - spread_wide;
+    assign spread_low  = window_wide + spread_wide;
+    assign clamp_high  = error_wide - 35'sd262144;
+    assign clamp_low   = error_wide + 35'sd262144;
 
     assign in_window  = ~error_high[34] & ~error_low[34];
-    assign consistent = pps_window[31]
-                      | (~spread_high[34] & ~spread_low[34])
-                      | (~spread_up_high[34] & ~spread_up_low[34])
-                      | (~spread_down_high[34] & ~spread_down_low[34]);
+    assign consistent = pps_window[31] | (~spread_high[34] & ~spread_low[34]);
 
-    // The unclamped correction inc - ((frac - latency) >>> 2) is formed from the
-    // operands' upper bits and a borrow from their two low bits, to keep one adder.
+    // unclamped correction inc - (e >>> 2)
     logic [31:0] inc_fine;
-    logic        low_borrow;
 
-    assign low_borrow = frac_q[1:0] < latency_q[1:0];
-    assign inc_fine   = inc - {{2{frac_q[31]}}, frac_q[31:2]} + {24'd0, latency_q[9:2]} + {31'd0, low_borrow};
+    assign inc_fine = inc - 32'(error_q >>> 2);
 
     // choose the action
     logic       acquire_now;
