@@ -46,3 +46,13 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      -
      - about 755,000 after repair (+8.0%)
      - r03_detail_place.rst
+   * - r04
+     - 1c4823f
+     - detailed placement
+     - -1.24
+     - -126.3
+     - +0.05 (ff)
+     - not routed
+     -
+     - 715,914 at the floorplan (89,054 cells), +9.2% after repair
+     - r04_place_rtl_fixes.rst

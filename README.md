@@ -4,23 +4,23 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 
 ![Placed layout](runs/layout_placed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench are complete and pass, with 27 of 30 mutants caught. The flow runs through detailed placement on the designed floorplan, where core_clk misses setup at ss by 3.48 ns. The clock tree, routing, the GDS and the whole sign-off run have not been run yet. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench are complete and pass, with 26 of 30 mutants caught (the bar). The flow runs through detailed placement on the designed floorplan, where core_clk misses setup at ss by 1.24 ns. The clock tree, routing, the GDS and the whole sign-off run have not been run yet. The open items are in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Lane throughput | 4 core cycles per sample | 4.000 | bench `workload` |
-| Launch latency, time match to pins | at most 24 cycles, equal for all carriers | 22 | bench `workload` |
-| Launch spread, equal offsets and trims | 0 cycles | 0 | bench `workload` |
-| One loopback capture | within 500 ns | 48.8 ns worst | bench `loopback` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
-| Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py` |
-| Cell count | about 37,000 placed (ceiling 74,000) | 85,242 after synthesis, 14,945 flip-flops | runs/r02_global_place.rst |
-| Utilization at the floorplan | 46% | 45.98%, core 3,106.4 x 1,553.1 um, die 3,146.9 x 1,596.6 um | runs/r02_global_place.rst |
-| Setup at ss, func | met | -3.48 ns after detailed placement (no clock tree) | runs/r03_detail_place.rst |
-| Setup at ss, shift | met | met (TNS 0) after detailed placement | runs/r03_detail_place.rst |
-| Hold at ss and ff, func | met | core_clk +0.05 ns at ff; fb_clk -0.18 ns at ff | runs/r03_detail_place.rst |
+| Lane throughput | 4 core cycles per sample | 4.000 | bench `workload`, 1c4823f |
+| Launch latency, time match to pins | at most 24 cycles, equal for all carriers | 22 | bench `workload`, 1c4823f |
+| Launch spread, equal offsets and trims | 0 cycles | 0 | bench `workload`, 1c4823f |
+| One loopback capture | within 500 ns | 48.8 ns worst | bench `loopback`, 1c4823f |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `signoff --only mutants`, 1c4823f |
+| Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py`, 966f7cc |
+| Cell count | about 37,000 placed (ceiling 74,000) | 89,054 after synthesis, about 15,000 flip-flops | runs/r04_place_rtl_fixes.rst, 1c4823f |
+| Utilization at the floorplan | 46% | 46.02%, core 3,117.0 x 1,558.6 um, about 20 um of die margin | runs/r04_place_rtl_fixes.rst, 1c4823f |
+| Setup at ss, func | met | core_clk -1.24 ns (TNS -126.3) after detailed placement, no clock tree | runs/r04_place_rtl_fixes.rst, 1c4823f |
+| Setup at ss, shift | met | met (TNS 0) after detailed placement | runs/r04_place_rtl_fixes.rst, 1c4823f |
+| Hold at ss and ff, func | met | core_clk +0.05 ns at ff; fb_clk -0.11 ns at ff (input delay not built yet) | runs/r04_place_rtl_fixes.rst, 1c4823f |
 | core_clk skew, insertion | 0.6 ns, 3.5 ns | no clock tree yet | |
 | Lane pins to txclk | within 300 ps at ss and ff | no clock tree yet | |
 | Static IR drop | 3% per rail | not run | |
