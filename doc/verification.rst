@@ -223,7 +223,7 @@ Surviving mutants
      - Its clock gate opens during reset and its input is reset, so the first core_clk edge clears it even when the reset is taken with the clock stopped.
    * - 21
      - ``tbase_pps``: bit 11 of the increment stuck at 0 in the correction
-     - The timebase run's corrections do not reach an increment with bit 11 in the state that the mutant changes; a test of a clamped correction from a written increment would.
+     - Not yet analysed. It was drawn after the time base's decision path changed at 1c4823f.
    * - 25
      - ``clk_gate``: the clock of carrier 1's remaining-count gate inverted
      - The register loads half a cycle early, and its readers never read it in the cycle it changes.
