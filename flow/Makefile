@@ -6,6 +6,9 @@ SHELL := /bin/bash
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_ROOT)/build/flow
 NUM_CORES ?= 8
+# Detailed routing gets most of the machine. Its result depends on the thread count,
+# so the count is pinned and stamped.
+ROUTE_CORES ?= 14
 PLACE_TIMING_DRIVEN ?= 0
 
 KIT_DIR = $(BUILD_DIR)/kit
@@ -32,6 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
        WORK_HOME=$(ORFS_DIR) PROJECT_ROOT=$(PROJECT_ROOT) KIT_DIR=$(KIT_DIR) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(NUM_CORES)
 ORFS_RESULTS = $(ORFS_DIR)/results/sky130hd/cleburne_sla/base
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
 .PHONY: kit synth floorplan global place timing cts route final views check check-fails image clean FORCE
 .DEFAULT_GOAL := place
@@ -74,7 +78,7 @@ $(STAMPS)/$(1): $(BUILD_DIR)/$(2).odb FORCE
 
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1)
 	mkdir -p $(LOGS) $(REPORTS)
-	INPUT_DB=$(BUILD_DIR)/$(2).odb OUTPUT_DB=$$@ $(OPENROAD) -log $(LOGS)/$(1).log $(FLOW)/$(3).tcl
+	INPUT_DB=$(BUILD_DIR)/$(2).odb OUTPUT_DB=$$@ $(or $(5),$(OPENROAD)) -log $(LOGS)/$(1).log $(FLOW)/$(3).tcl
 endef
 
 $(eval $(call stage,2_1_floorplan,1_synth,floorplan))
@@ -89,7 +93,7 @@ $(eval $(call stage,3_3_place,3_2_stitch,detail_place,$(TIMED)))
 $(eval $(call stage,4_1_cts,3_3_place,cts,$(TIMED)))
 $(eval $(call stage,4_2_repair,4_1_cts,cts_repair,$(TIMED)))
 $(eval $(call stage,5_1_grt,4_2_repair,global_route,$(TIMED)))
-$(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED)))
+$(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
 $(eval $(call stage,6_final,5_2_route,final))
 
 # Hand-off views: netlist, abstract, parasitics, constraints, Liberty by corner and GDS

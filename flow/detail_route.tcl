@@ -6,15 +6,17 @@ source [file join [file dirname [info script]] constraints.tcl]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Route with a fixed seed, so that a run repeats at the same thread count
+# Route with a fixed seed, so that a run repeats at the same thread count. The iteration
+# cap lets a routing that does not converge reach sign-off with its violations.
 detailed_route \
-    -or_seed 1 -output_drc $::env(REPORTS)/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+    -or_seed 1 -droute_end_iter $route_end_iteration \
+    -output_drc $::env(REPORTS)/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Repair what the routed wires still break of the antenna rules, and route again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 10
     detailed_route \
-        -or_seed 1 -output_drc $::env(REPORTS)/5_2_route_drc.rpt -verbose 1
+        -or_seed 1 -droute_end_iter $route_end_iteration -output_drc $::env(REPORTS)/5_2_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/5_2_antennas.rpt
 

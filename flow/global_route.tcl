@@ -17,10 +17,34 @@ foreach {layer adjustment} $route_adjustments {
 # whose violations sign-off judges.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
 
-# Report timing on global-route parasitics
+puts "global_route: before repair"
 estimate_parasitics -global_routing
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair slew and load on the routed lengths, then route the nets that changed.
+# Long clock-gate enables and reset trees miss the slew limit only once routed.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt
+
+# Repair setup, then hold, on global-route parasitics
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_repair_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
+check_placement -verbose
+
+puts "global_route: after repair"
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(OUTPUT_DB)

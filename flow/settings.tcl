@@ -19,7 +19,7 @@ set thru_pin_span 300.0
 # Placement
 set lane_register_inset 4.0
 set thru_register_inset 12.0
-set place_density 0.55
+set place_density 0.40
 set place_timing_driven 0
 set place_routability_driven 0
 
@@ -50,4 +50,6 @@ set hold_repair_margin 0.15
 # Routing
 set min_routing_layer met1
 set max_routing_layer met4
-set route_adjustments {met1 0.30 met2 0.25 met3 0.15 met4 0.15}
+set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set route_end_iteration 30
+set antenna_rounds 2

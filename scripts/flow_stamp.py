@@ -2,8 +2,19 @@
 """Content stamp for a flow stage."""
 
 import hashlib
+import os
 import pathlib
 import sys
+
+
+def neutral(item: str) -> str:
+    """Name an input by its place in the checkout or build folder, so that a build
+    folder moved to another checkout keeps its stamps."""
+    for variable in ("BUILD_DIR", "PROJECT_ROOT"):
+        root = os.environ.get(variable)
+        if root and item.startswith(root.rstrip("/") + "/"):
+            return "$" + variable + item[len(root.rstrip("/")):]
+    return item
 
 
 def main() -> int:
@@ -16,7 +27,7 @@ def main() -> int:
     # Hash each input file by name and content, and each setting as text
     for item in sys.argv[2:]:
         path = pathlib.Path(item)
-        digest.update(item.encode() + b"\0")
+        digest.update(neutral(item).encode() + b"\0")
         if path.is_file():
             with path.open("rb") as handle:
                 for block in iter(lambda: handle.read(1 << 20), b""):
