@@ -146,6 +146,8 @@ check: $(BUILD_DIR)/$(CHECK_STAGE).odb
 
 check-fails: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	! $(CHECK_FLOORPLAN) $< --settings $(PROJECT_ROOT)/tests/cases/floorplan_bad_settings.tcl
+	! $(CHECK_FLOORPLAN) $< --untie u_fbuf.u_fb0.u_macro/csb1 > $(REPORTS)/check_untied.txt
+	grep -q 'FAIL: port 1 tie: u_fbuf.u_fb0.u_macro/csb1' $(REPORTS)/check_untied.txt
 
 # Picture of a stage's database, coloured by unit (IMAGE_STAGE, default the stitched database)
 IMAGE_STAGE ?= 3_2_stitch

@@ -283,7 +283,7 @@ puts "cts: gated registers' median [format %.3f $target] ns at ss, [llength $ung
 # Delay each SRAM clock pin likewise, just outside the macro beside the pin
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach pin_name {clk0 clk1} {
+    foreach pin_name {clk0} {
         set iterm [$inst findITerm $pin_name]
         set lead [expr {$target - [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]}]
         set stages [expr {int(round($lead / $clock_delay_stage))}]

@@ -23,7 +23,7 @@ module corr_sram (
         .addr0  (addr),
         .din0   (wdata),
         .dout0  (dout),
-        .clk1   (clk),
+        .clk1   (1'b0),
         .csb1   (1'b1),
         .addr1  (8'd0),
         .dout1  (dout1_unused)

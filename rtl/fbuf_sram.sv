@@ -53,7 +53,7 @@ module fbuf_sram (
         .addr0  (addr_q),
         .din0   (wdata_q),
         .dout0  (dout),
-        .clk1   (clk),
+        .clk1   (1'b0),
         .csb1   (1'b1),
         .addr1  (9'd0),
         .dout1  (port1_dout)

@@ -392,6 +392,23 @@ def check_groups(check, block, units):
                      f"through-bus stage {stage}: {count} registers within 300 um of their pins, worst {worst:.1f} um")
 
 
+def check_port1_ties(check, block):
+    """Each SRAM's unused port 1: csb1 tied high, clk1 tied to a constant, both by tie cells."""
+    for inst in sorted(block.getInsts(), key=lambda item: item.getName()):
+        if not inst.getMaster().isBlock():
+            continue
+        for pin, wanted in (("csb1", {"HI"}), ("clk1", {"HI", "LO"})):
+            iterm = inst.findITerm(pin)
+            net = iterm.getNet() if iterm else None
+            drivers = []
+            if net is not None:
+                drivers = [(other.getInst().getMaster().getName(), other.getMTerm().getName())
+                           for other in net.getITerms() if other.isOutputSignal()]
+            tied = len(drivers) == 1 and drivers[0][0].endswith("__conb_1") and drivers[0][1] in wanted
+            check.expect(tied, f"port 1 tie: {plain(inst.getName())}/{pin} driven by "
+                               f"{', '.join('/'.join(driver) for driver in drivers) or 'nothing'}")
+
+
 def port_registers(term):
     """Registers behind a port, through buffers: the loads of an input, the driver of an output."""
     found, nets, seen = [], [term.getNet()], set()
@@ -416,6 +433,7 @@ def main():
     parser.add_argument("placed", type=pathlib.Path, help="placed database")
     parser.add_argument("--floorplan", type=pathlib.Path, help="floorplan database (default: 2_1_floorplan.odb beside it)")
     parser.add_argument("--settings", type=pathlib.Path, default=ROOT / "flow" / "settings.tcl")
+    parser.add_argument("--untie", metavar="INST/PIN", help="disconnect this pin first, to see the tie check fail")
     args = parser.parse_args()
     floorplan = args.floorplan or args.placed.with_name("2_1_floorplan.odb")
     for path in (args.placed, floorplan, args.settings):
@@ -429,6 +447,9 @@ def main():
     print(f"check_floorplan: reading {args.placed}")
     _, block = load(args.placed)
     units = block.getDefUnits()
+    if args.untie:
+        name, pin = args.untie.rsplit("/", 1)
+        block.findInst(name).findITerm(pin).disconnect()
     check_layers(check, block)
     check_outline(check, block, units)
     pair = check_macros(check, block, units, settings)
@@ -437,6 +458,7 @@ def main():
     check_captures(check, block, units)
     check_chains(check, block)
     check_groups(check, block, units)
+    check_port1_ties(check, block)
 
     if check.failures:
         print(f"check_floorplan: FAIL, {check.failures} checks failed")
