@@ -9,6 +9,8 @@ NUM_CORES ?= 8
 # Detailed routing gets most of the machine. Its result depends on the thread count,
 # so the count is pinned and stamped.
 ROUTE_CORES ?= 14
+# Detailed-routing iteration cap, when it differs from the settings' one
+ROUTE_END_ITERATION ?=
 PLACE_TIMING_DRIVEN ?= 0
 
 KIT_DIR = $(BUILD_DIR)/kit
@@ -22,7 +24,7 @@ STAMP = python3 $(PROJECT_ROOT)/scripts/flow_stamp.py
 # Sources from the design description, unless given on the command line
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
 
-export PROJECT_ROOT BUILD_DIR KIT_DIR NUM_CORES REPORTS PLACE_TIMING_DRIVEN
+export PROJECT_ROOT BUILD_DIR KIT_DIR NUM_CORES REPORTS PLACE_TIMING_DRIVEN ROUTE_END_ITERATION
 
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -93,7 +95,7 @@ $(eval $(call stage,3_3_place,3_2_stitch,detail_place,$(TIMED)))
 $(eval $(call stage,4_1_cts,3_3_place,cts,$(TIMED)))
 $(eval $(call stage,4_2_repair,4_1_cts,cts_repair,$(TIMED)))
 $(eval $(call stage,5_1_grt,4_2_repair,global_route,$(TIMED)))
-$(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
+$(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_CORES) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION),$(ROUTE_OPENROAD)))
 $(eval $(call stage,6_final,5_2_route,final))
 
 # Hand-off views: netlist, abstract, parasitics, constraints, Liberty by corner and GDS

@@ -233,7 +233,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}] \
-    {*}[expr {$place_routability_driven ? "-routability_driven" : ""}]
+    {*}[expr {$place_routability_driven ? "-routability_driven -routability_max_density $place_routability_max_density" : ""}]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }

@@ -17,6 +17,15 @@ foreach {layer adjustment} $route_adjustments {
 # whose violations sign-off judges.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
 
+# Legalize what repair added. A buffer that repair puts on a long wire over an SRAM can lie
+# farther from a free site than the placer's default reach, so a failure is retried wider.
+proc legalize_new_cells {} {
+    if {[catch {detailed_placement} message]} {
+        puts "global_route: $message, legalizing again with a wider reach"
+        detailed_placement -max_displacement {3000 600}
+    }
+}
+
 puts "global_route: before repair"
 estimate_parasitics -global_routing
 report_tns
@@ -28,7 +37,7 @@ report_worst_slack -min
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design -verbose
 global_route -start_incremental
-detailed_placement
+legalize_new_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt
 
 # Repair setup, then hold, on global-route parasitics
@@ -36,7 +45,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 global_route -start_incremental
-detailed_placement
+legalize_new_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
 check_placement -verbose
 

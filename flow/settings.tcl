@@ -21,7 +21,8 @@ set lane_register_inset 4.0
 set thru_register_inset 12.0
 set place_density 0.40
 set place_timing_driven 0
-set place_routability_driven 0
+set place_routability_driven 1
+set place_routability_max_density 0.60
 
 # Scan
 set core_chains 6
