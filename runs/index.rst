@@ -86,3 +86,13 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      -
      -
      - r07_route_first.rst
+   * - r08
+     - 8b9e34b
+     - global routing with repair, three placements
+     - -0.50 after the tree and repair; -1.16 on global-route parasitics after repair
+     - -4.75 after repair; -88.9 on global-route parasitics
+     - +0.13 on global-route parasitics
+     - 723 (density 0.40, routability-driven); 6,644 and 9,983 for the plain 0.40 and 0.45 trials
+     -
+     -
+     - r08_route_spread.rst
