@@ -9,8 +9,10 @@ NUM_CORES ?= 8
 # Detailed routing gets most of the machine. Its result depends on the thread count,
 # so the count is pinned and stamped.
 ROUTE_CORES ?= 14
-# Detailed-routing iteration cap, when it differs from the settings' one
-ROUTE_END_ITERATION ?=
+# Detailed-routing iteration cap. Eight iterations took the first converging route from
+# 78,530 violations to 704 in an hour, and each later one gained about 5%. The settings'
+# cap applies when this is empty.
+ROUTE_END_ITERATION ?= 8
 PLACE_TIMING_DRIVEN ?= 0
 
 KIT_DIR = $(BUILD_DIR)/kit

@@ -17,11 +17,14 @@ detailed_route \
     -or_seed 1 -droute_end_iter $route_end_iteration \
     -output_drc $::env(REPORTS)/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
-# Repair what the routed wires still break of the antenna rules, and route again
+# Repair what the routed wires still break of the antenna rules, and route again. Each
+# round reroutes only around the diodes, so a few iterations serve, and violations that
+# the first routing left are not chased again.
+set antenna_route_end_iteration 4
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 10
     detailed_route \
-        -or_seed 1 -droute_end_iter $route_end_iteration -output_drc $::env(REPORTS)/5_2_route_drc.rpt -verbose 1
+        -or_seed 1 -droute_end_iter $antenna_route_end_iteration -output_drc $::env(REPORTS)/5_2_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/5_2_antennas.rpt
 
