@@ -61,8 +61,9 @@ signoff: views
 	$(MAKE) -k own-checks-fail || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-run:
-	signoff run $(CONFIG) --out build/signoff/full
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 own-checks: clock-tree lane-skew scan-shift fourstate
 	$(MAKE) -C flow check CHECK_STAGE=3_3_place

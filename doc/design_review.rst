@@ -70,8 +70,8 @@ The plan was reviewed before the RTL was written, against the requirements alone
    * - R12
      - In the flush corners the unused port 1's csb1 and clk1 face the die edge with no room for tie nets.
      - minor
-     - The die extends at least 10 um beyond the core on every side.
-     - LVS and the port 1 tie check (not yet run)
+     - The die extends at least 10 um beyond the core on every side, and both csb1 (high) and clk1 (low) are driven by tie cells.
+     - ``scripts/check_floorplan.py`` (csb1 and clk1 of every SRAM traced to a tie cell); LVS of the sign-off run
    * - S1
      - A capture on a live C4FM stream took a 100 us error into the trim at once, so the next position jumped 3.84 samples and half a symbol vanished on air.
      - serious

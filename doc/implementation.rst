@@ -59,7 +59,7 @@ Only port 0 of each SRAM is used, so its pins lie on one long edge and one short
 Floorplan
 ---------
 
-The outline is 2:1 with the long axis east-west. The core is sized from the synthesized netlist's cell area plus the macros at 46% utilization. With 1.52 mm2 of SRAM and about 0.45 mm2 of cells the core is about 2,920 by 1,460 um. The die extends at least 10 um beyond the core on every side, so the ties of the SRAMs' unused port 1 can be routed beside the flush edges.
+The outline is 2:1 with the long axis east-west. The core is sized from the synthesized netlist's cell area plus the macros at 46% utilization. With 1.52 mm2 of SRAM and 0.72 mm2 of cells in the synthesized netlist, the core is 3,122.48 by 1,561.28 um, fixed at RTL freeze. The die extends at least 10 um beyond the core on every side, so the ties of the SRAMs' unused port 1 can be routed beside the flush edges. Port 1 of every SRAM is unused, with csb1 tied high and clk1 tied low.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ The tree is built in the stage after detailed placement, in this order:
 1. Every clock gate that drives more than 24 flip-flops is cloned, one gate for each group of up to 24 nearby flip-flops, found by halving the group along its longer side. Each gate then drives its flip-flops directly as a leaf of the core_clk tree. A gate left whole needs a tree of its own below it, which put its flip-flops up to 1.4 ns behind the ungated ones at ss.
 2. One clkbuf_16 is placed just inside the core below the core_clk pin, in the gap between CR_REF and CR_FB, and held there. It drives the trunk wire to the centre, where the tree builder puts the root of an H-tree over all core_clk sinks: flip-flops, clock gates and SRAM clock pins. fb_clk and ring_clk get trees of their own.
 3. The trunk nets have a non-default rule of double width and spacing. In the first routing pass the global router dropped it on ``core_clk_root`` to reduce congestion.
-4. The tree builder balances the SRAM pins and clock-gate inputs against the ungated flip-flops, not against the flip-flops behind the gates. Each SRAM clock pin therefore gets a chain of clkbuf_4 cells just outside the macro, and the ungated register tree gets one at its root, each sized to the gated flip-flops' median arrival at ss.
+4. The tree builder balances the SRAM pins and clock-gate inputs against the ungated flip-flops, not against the flip-flops behind the gates. Each SRAM's clk0 pin therefore gets a chain of clkbuf_4 cells just outside the macro, and the ungated register tree gets one at its root, each sized to the gated flip-flops' median arrival at ss.
 
 There is one txclk phase register. Each lane's output register copies it through the same pipeline as that lane's data, so each txclk pin and its eight data pins leave flip-flops on one clock leaf. txclk0 to txclk7 are generated clocks, divided by 2 from core_clk, on the ``txclk[n]`` ports, and lane n's data are timed against txclkN at the pins on both edges.
 

@@ -6,7 +6,7 @@ This page is for you if you place cleburne-sla in the exciter. It covers what th
 Placement in the chip
 ---------------------
 
-The block fills the slot between the receive block (west) and the voter interface (east), long axis east-west. The through bus enters on the west edge and leaves on the east edge at the same height, near the middle of the block. The carrier lanes and the feedback lane are on the south edge, lane 0 at the west and the feedback pins between lanes 3 and 4. Clock, reset, frame input, register ring, 1PPS and test ports are on the north edge. The outline is fixed at RTL freeze, which has not been declared yet, so the size in :doc:`implementation` can still change.
+The block fills the slot between the receive block (west) and the voter interface (east), long axis east-west. The through bus enters on the west edge and leaves on the east edge at the same height, near the middle of the block. The carrier lanes and the feedback lane are on the south edge, lane 0 at the west and the feedback pins between lanes 3 and 4. Clock, reset, frame input, register ring, 1PPS and test ports are on the north edge. The outline is fixed at RTL freeze: the die is 3,162.96 by 1,604.80 um and the core 3,122.48 by 1,561.28 um, 20.24 um in from the west and east edges and 21.76 um from the north and south edges.
 
 The block routes signals on met1 to met4 and uses met5 for its power straps. Connect the supplies (VPWR and VGND of the cells, vccd1 and vssd1 of the SRAMs) to met5 from above.
 

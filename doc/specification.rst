@@ -333,3 +333,26 @@ Feedback lane
 -------------
 
 The feedback lane has the lanes' beat format on ``fb_data[7:0]``, DDR on ``fb_clk``, with ``fb_valid`` high for the four beats of each 38.4 ksps sample. Data are edge aligned, so each beat is captured on the following fb_clk edge. The first beat of a sample is on a rising edge. A complete sample crosses into core_clk with a toggle handshake and held data, and is given its arrival time there. Samples are discarded unless the feedback capture is collecting.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Origin (um)
+   * - Die
+     - 3,162.96
+     - 1,604.80
+     - 0, 0
+   * - Core
+     - 3,122.48
+     - 1,561.28
+     - 20.24, 21.76
+
+A later RTL change needs a reason from a report, a review finding or a failing test, and the change and its reason are recorded in ``runs/``.
