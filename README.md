@@ -4,7 +4,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 
 ![Placed layout after the clock tree](runs/layout_placed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The flow runs from synthesis through scan, the clock trees, timing repair and global routing, and placed setup at ss meets this stage's aim (-0.55 ns). Detailed routing has not converged yet (101,258 router violations after its first round, runs/r07_route_first.rst), so there is no GDS, no extracted layout and no whole sign-off run. The clock tree misses the specification's insertion delay and skew, and setup on global-route parasitics misses by 3.9 ns on clock-gate enables and the core reset. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. **The RTL is frozen** at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. The flow runs from synthesis through scan, the clock trees, timing repair, global and detailed routing, antenna repair and fill to the GDS and the hand-off views. Detailed routing converged to 704 violations in eight iterations, and the antenna repair that follows it reroutes and leaves more (runs/r09_signoff_first.rst). The clock tree misses the specification's insertion delay and skew, and setup at ss misses by about 1 ns on correlator paths. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,14 +18,13 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.4% of branches | `signoff --only coverage`, 54c56df |
 | Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py`, 966f7cc |
 | Cell count | about 37,000 placed (ceiling 74,000) | 89,815 after synthesis, about 15,300 flip-flops | runs/r05_place_sram_registers.rst, 06a62af |
-| Utilization at the floorplan | 46% | 45.96%, core 3,122.5 x 1,561.3 um, about 20 um of die margin | `scripts/check_floorplan.py`, 54c56df |
-| Setup at ss after placement, func | within -0.60 ns (this stage's aim) | core_clk -0.55 ns (TNS -52.5), ideal clocks | runs/r05_place_sram_registers.rst, 06a62af |
-| Setup after the tree and repair | met | -0.02 ns (flow's two-corner view, placement parasitics) | runs/r05_place_sram_registers.rst, 54c56df |
-| Setup on global-route parasitics | met | -3.88 ns (TNS -619.3) | runs/r05_place_sram_registers.rst, 54c56df |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 3.26 to 4.33 ns, 1.07 ns (placement parasitics) | runs/r06_clock_tree.rst, 54c56df |
-| Lane pins to txclk at ss | within 300 ps | 186 ps worst (placement parasitics) | runs/r06_clock_tree.rst, 54c56df |
-| Routing | no violations | 101,258 router violations after the first round, not finished | runs/r07_route_first.rst |
-| Static IR drop | 3% per rail | not run yet (no routed layout) | |
+| Utilization at the floorplan | 46% | 45.96%, core 3,122.48 x 1,561.28 um, die 3,162.96 x 1,604.80 um | `scripts/check_floorplan.py`, 8b9e34b |
+| Setup at ss on global-route parasitics, func | met | core_clk -1.16 ns (TNS -88.9) after repair | runs/r08_route_spread.rst, 8b9e34b |
+| Hold on global-route parasitics | met | +0.13 ns (flow's two-corner view) | runs/r08_route_spread.rst, 8b9e34b |
+| Global-route overflow | none | 723 | runs/r08_route_spread.rst, 8b9e34b |
+| Detailed routing | no violations | 704 after eight iterations, before antenna repair | runs/r09_signoff_first.rst, 5dff0d0 |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | gated registers' median 4.07 ns after the tree (placement parasitics) | runs/r06_clock_tree.rst |
+| Static IR drop | 3% per rail | not measured yet | |
 
 ## Using the repository
 
