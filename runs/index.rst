@@ -96,3 +96,13 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      -
      -
      - r08_route_spread.rst
+   * - r09
+     - 5dff0d0
+     - routed, GDS, views, whole sign-off run
+     - -1.573 (sign-off, func, ss)
+     - -253.9
+     - met inside the block; lane output hold -0.075 at ss
+     - 723; 704 router violations after eight iterations, 8,786 after two antenna rounds
+     - 3,789 router markers, 1,222 shorts (sign-off routing)
+     - 1.21 mm2 routed, 56.1% with the macros
+     - r09_signoff_first.rst

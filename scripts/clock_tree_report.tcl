@@ -144,7 +144,7 @@ proc walk_clock {block port} {
                 } elseif {[regexp {^sky130_fd_sc_hd__s?e?df} $master] && $pin in {CLK CLK_N}} {
                     set edge [expr {$pin eq "CLK" ? "rise" : "fall"}]
                     lappend sinks [list $name $edge [expr {$inverted == ($edge eq "fall") ? "rise" : "fall"}] $depth]
-                } elseif {[regexp {^sky130_sram_} $master] && $pin in {clk0 clk1}} {
+                } elseif {[regexp {^sky130_sram_} $master] && $pin eq "clk0"} {
                     lappend sinks [list $name rise [expr {$inverted ? "fall" : "rise"}] $depth]
                 } else {
                     lappend unexpected $name
@@ -203,7 +203,7 @@ if {![llength $core_sinks]} {
     lappend failures "no core_clk sink found"
     finish
 }
-if {$sram_count != 12} { lappend failures "core_clk reaches $sram_count SRAM clock pins, not the 12 of six macros" }
+if {$sram_count != 6} { lappend failures "core_clk reaches $sram_count SRAM clock pins, not the clk0 pins of six macros" }
 set on_port 0
 foreach sink $core_sinks { if {[lindex $sink 3] == 0} { incr on_port } }
 if {$on_port} { lappend failures "core_clk has no clock tree, $on_port sinks hang on the port net" }

@@ -2,9 +2,9 @@
 
 cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site exciter. It holds voice frames that carry 64-bit GPS launch times for up to 800 ms, shapes each frame's dibits at its launch time into C4FM or CQPSK complex baseband for eight carriers, and sends each carrier to the digital upconverter on its own DDR lane at 20.736 Msps. A correlator measures the loop delay of one carrier at a time from a feedback receiver and trims that carrier's launch time. It is one flat sky130hd block with six SRAM macros at 82.944 MHz, with forwarded lane clocks, an asynchronous feedback lane and register ring, a 145-bit through bus and full scan.
 
-![Placed layout after the clock tree](runs/layout_placed.png)
+![Routed layout, coloured by unit](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. **The RTL is frozen** at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. The flow runs from synthesis through scan, the clock trees, timing repair, global and detailed routing, antenna repair and fill to the GDS and the hand-off views. Detailed routing converged to 704 violations in eight iterations, and the antenna repair that follows it reroutes and leaves more (runs/r09_signoff_first.rst). The clock tree misses the specification's insertion delay and skew, and setup at ss misses by about 1 ns on correlator paths. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. **The RTL is frozen** at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. The flow runs from synthesis through scan, the clock trees, timing repair, global and detailed routing, antenna repair and fill to the GDS and the hand-off views. The first whole sign-off run (runs/r09_signoff_first.rst) passed 21 groups, among them the gate-level bench, equivalence, crossings, power and IR drop, and failed on antennas, slew, setup and lane output hold, clock slew and port skew, and routing. The lane skew report and the scan shift simulation pass on the routed layout, and the clock tree misses the specification's insertion delay and skew. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -17,14 +17,15 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `signoff --only mutants`, 4652b5c |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.4% of branches | `signoff --only coverage`, 54c56df |
 | Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py`, 966f7cc |
-| Cell count | about 37,000 placed (ceiling 74,000) | 89,815 after synthesis, about 15,300 flip-flops | runs/r05_place_sram_registers.rst, 06a62af |
-| Utilization at the floorplan | 46% | 45.96%, core 3,122.48 x 1,561.28 um, die 3,162.96 x 1,604.80 um | `scripts/check_floorplan.py`, 8b9e34b |
-| Setup at ss on global-route parasitics, func | met | core_clk -1.16 ns (TNS -88.9) after repair | runs/r08_route_spread.rst, 8b9e34b |
-| Hold on global-route parasitics | met | +0.13 ns (flow's two-corner view) | runs/r08_route_spread.rst, 8b9e34b |
-| Global-route overflow | none | 723 | runs/r08_route_spread.rst, 8b9e34b |
-| Detailed routing | no violations | 704 after eight iterations, before antenna repair | runs/r09_signoff_first.rst, 5dff0d0 |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | gated registers' median 4.07 ns after the tree (placement parasitics) | runs/r06_clock_tree.rst |
-| Static IR drop | 3% per rail | not measured yet | |
+| Cell count | about 37,000 placed (ceiling 74,000) | 86,648 logic cells in the final netlist | runs/r09_signoff_first.rst, 5dff0d0 |
+| Utilization at the floorplan | 46% | 45.96%, core 3,122.48 x 1,561.28 um, die 3,162.96 x 1,604.80 um; 56.1% when routed | `scripts/check_floorplan.py`, runs/r09_signoff_first.rst, 5dff0d0 |
+| Setup at ss, both modes | met | func: core_clk -1.573 ns, TNS -253.9 ns; shift: met | runs/r09_signoff_first.rst, 5dff0d0 |
+| Hold at ss and ff, both modes | met | met inside the block; lane output hold -0.075 ns at ss (func) and -0.004 ns at ff (shift) | runs/r09_signoff_first.rst, 5dff0d0 |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 3.263 to 5.137 ns, skew 1.874 ns (routed) | runs/r09_signoff_first.rst, 5dff0d0 |
+| Lane pins to txclk, ss and ff | within 300 ps | 246 ps at ss, 89 ps at ff, txclk pins within 292 ps | runs/r09/, 5dff0d0 |
+| Routing on met1 to met4, no violations | none | 3,789 router markers and 1,222 shorts, 45 antenna nets | runs/r09_signoff_first.rst, 5dff0d0 |
+| Static IR drop | 3% per rail | 0.04% on VDD and VSS, fed at the met5 pins | runs/r09_signoff_first.rst, 5dff0d0 |
+| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | runs/r09_signoff_first.rst, 5dff0d0 |
 
 ## Using the repository
 
