@@ -69,6 +69,47 @@ Sign-off run
      - fail
      - 3,789 router markers (1,916 met1 shorts, 892 met2 shorts, 469 met1 spacing) and 1,222 shorts in the wire trace, most within 150 um of FB0's lower east corner
 
+Worst slack (WNS) and total negative slack (TNS) in ns from sign-off's timing reports, over every endpoint of each mode and corner. "Output" is the lane window at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, TNS
+     - Hold WNS, TNS
+     - Output setup
+     - Output hold
+   * - func, ss
+     - -1.573, -253.85
+     - +0.344, 0
+     - +0.011
+     - -0.075 (TNS -1.00)
+   * - func, tt
+     - +3.720, 0
+     - +0.126, 0
+     - +0.132
+     - +0.081
+   * - func, ff
+     - +4.217, 0
+     - +0.119, 0
+     - +0.182
+     - +0.143
+   * - shift, ss
+     - +1.947, 0
+     - +0.344, 0
+     - +26.372
+     - +0.067
+   * - shift, tt
+     - +5.499, 0
+     - +0.126, 0
+     - +27.545
+     - +0.003
+   * - shift, ff
+     - +6.649, 0
+     - +0.119, 0
+     - +28.019
+     - -0.004 (TNS -0.01)
+
 The worst setup path runs from ``u_corr.u_engine.slot_q[3]`` to the correlator multiplier's input register ``u_mul.a_q[15]``. The clock slew misses come from the clock-gate clones, each of which drives up to 24 flip-flops directly, over longer wires once the routability-driven placer spread their registers. The latest core_clk sinks are register-file flip-flops behind such gates (``u_regs.g_carrier[2].u_offset``, 5.137 ns at ss).
 
 The project's own checks on the routed layout, with the SPEF of ``make views``:
