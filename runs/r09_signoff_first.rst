@@ -42,7 +42,11 @@ The final database holds 105,064 logic cells, 5,497 diodes and 43,908 tap cells,
 Sign-off run
 ------------
 
-``make signoff-run SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/cleburne_sla.toml`` on the final database and GDS, with ``make views`` (3 minutes 54 seconds) and the project's own checks beside it.
+``make signoff-run SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/cleburne_sla.toml`` on the final database and GDS in 63 minutes, with ``make views`` (3 minutes 54 seconds) and the project's own checks beside it. Its verdict::
+
+    SIGNOFF FAIL cleburne_sla (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The run wrote its 18 main figures to ``runs/signoff.csv``.
 
 .. list-table:: signoff run, every group, both modes, ss, tt and ff
    :header-rows: 1
@@ -52,7 +56,7 @@ Sign-off run
      - Figure
    * - lock, design, size, structure, bench, grid, equiv, crossings, coverage, macros, placement, mutants, gatesim, power, parasitics, corners, ir, exceptions, constrained, sdc, rtl
      - pass
-     - IR drop 0.04% (0.72 mV on VDD, 0.68 mV on VSS), fed at the block's met5 pins
+     - power 113.6 mW at tt with the workload's activity; IR drop 0.04% (0.72 mV on VDD, 0.68 mV on VSS), fed at the block's 57 met5 pin shapes of each net
    * - antenna
      - fail
      - 45 nets, worst ratio 511 on met3 against 400
@@ -65,6 +69,12 @@ Sign-off run
    * - clocks
      - fail
      - core_clk port registers spread 1.038 ns at ss (at most 0.5); clock pin slew up to 842.6 ps at tt against 150 ps on 11,684 of 15,268 pins
+   * - drc
+     - fail
+     - 625 markers in 12 rules: m1.2 (277), m2.2 (210), m3.2 (80), m1.7 (21), m2.7 (10), m4.2 (9), via2.2 (5), m1.1, m2.1, m3.1, m3.7, ct.2; density was not checked
+   * - lvs
+     - fail
+     - 53 shorts, and wires touching the SRAMs' inner met1 at their edges (57 faults on the 2-kbyte and 101 on the 1-kbyte macros); 8 of 11 items pass
    * - routing
      - fail
      - 3,789 router markers (1,916 met1 shorts, 892 met2 shorts, 469 met1 spacing) and 1,222 shorts in the wire trace, most within 150 um of FB0's lower east corner

@@ -4,7 +4,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 
 ![Routed layout, coloured by unit](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. **The RTL is frozen** at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. The flow runs from synthesis through scan, the clock trees, timing repair, global and detailed routing, antenna repair and fill to the GDS and the hand-off views. The first whole sign-off run (runs/r09_signoff_first.rst) passed 21 groups, among them the gate-level bench, equivalence, crossings, power and IR drop, and failed on antennas, slew, setup and lane output hold, clock slew and port skew, and routing. The lane skew report and the scan shift simulation pass on the routed layout, and the clock tree misses the specification's insertion delay and skew. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. **The RTL is frozen** at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. The flow runs from synthesis through scan, the clock trees, timing repair, global and detailed routing, antenna repair and fill to the GDS and the hand-off views. The first whole sign-off run (runs/r09_signoff_first.rst) ends in SIGNOFF FAIL. It passed 22 groups, among them the gate-level bench, equivalence, crossings, power and IR drop, and failed on routing, antennas, DRC, LVS, setup and lane output hold, clock slew and port skew, and slew. The lane skew report and the scan shift simulation pass on the routed layout, and the clock tree misses the specification's insertion delay and skew. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,6 +24,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 3.263 to 5.137 ns, skew 1.874 ns (routed) | runs/r09_signoff_first.rst, 5dff0d0 |
 | Lane pins to txclk, ss and ff | within 300 ps | 246 ps at ss, 89 ps at ff, txclk pins within 292 ps | runs/r09/, 5dff0d0 |
 | Routing on met1 to met4, no violations | none | 3,789 router markers and 1,222 shorts, 45 antenna nets | runs/r09_signoff_first.rst, 5dff0d0 |
+| DRC and LVS | clean | 625 DRC markers in 12 rules; LVS 53 shorts and 158 wire faults at SRAM edges | runs/r09_signoff_first.rst, 5dff0d0 |
 | Static IR drop | 3% per rail | 0.04% on VDD and VSS, fed at the met5 pins | runs/r09_signoff_first.rst, 5dff0d0 |
 | Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | runs/r09_signoff_first.rst, 5dff0d0 |
 
