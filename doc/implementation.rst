@@ -88,17 +88,28 @@ The outline is 2:1 with the long axis east-west. The core is sized from the synt
 
 Through-bus stage A stands within 300 um of the west pins and stage B within 300 um of the east pins. The run between them crosses the die on met3 in a corridor about 120 um high through the middle of the centre band (y about 680 to 800 um), kept free of other logic by a soft blockage. The lane inputs cross the corridor on met2 and met4. The gap between the CR macros carries a soft blockage apart from the clock trunk. Each lane's eight data flip-flops and its txclk flip-flop are kept within 60 um of that lane's pins.
 
+Some registers are placed by script before global placement, beside the pins that they serve, and held there until global placement ends:
+
+- each lane's nine output flip-flops, just inside the south edge under their pins, in a second row where the first is taken, so that no flip-flop stands more than a few microns to the side of its pin
+- through-bus stages A and B beside the west and east pins
+- the feedback capture flip-flops of both edges under the fb pins
+- every SRAM's read capture registers and its address, data and control registers, just outside the macro beside their pins. The four frame buffers share one writer, and when the placer chose freely, all four macros' write registers gathered at FB0's south-east corner. Four 32-bit buses then left that corner and the router shorted there.
+
 Clocks
 ------
 
 core_clk enters at the centre of the north edge. A trunk of large clock buffers runs south through the gap between CR_REF and CR_FB to the die centre, with double width and spacing, and splits into four balanced branches. The tree is built for 3.0 ns of insertion delay and 0.4 ns of skew at ss over all core_clk sinks, SRAM clock pins included, against the specification's 3.5 ns and 0.6 ns. fb_clk and ring_clk have small local trees next to their pins.
 
-The tree is built in the stage after detailed placement, in this order:
+The tree is built by the project's own script in the stage after detailed placement, in this order:
 
-1. Every clock gate that drives more than 24 flip-flops is cloned, one gate for each group of up to 24 nearby flip-flops, found by halving the group along its longer side. Each gate then drives its flip-flops directly as a leaf of the core_clk tree. A gate left whole needs a tree of its own below it, which put its flip-flops up to 1.4 ns behind the ungated ones at ss.
-2. One clkbuf_16 is placed just inside the core below the core_clk pin, in the gap between CR_REF and CR_FB, and held there. It drives the trunk wire to the centre, where the tree builder puts the root of an H-tree over all core_clk sinks: flip-flops, clock gates and SRAM clock pins. fb_clk and ring_clk get trees of their own.
-3. The trunk nets have a non-default rule of double width and spacing. In the first routing pass the global router dropped it on ``core_clk_root`` to reduce congestion.
-4. The tree builder balances the SRAM pins and clock-gate inputs against the ungated flip-flops, not against the flip-flops behind the gates. Each SRAM's clk0 pin therefore gets a chain of clkbuf_4 cells just outside the macro, and the ungated register tree gets one at its root, each sized to the gated flip-flops' median arrival at ss.
+1. Each clock gate is cloned, one gate for each group of up to 24 nearby flip-flops within 180 um (half perimeter), found by halving the group along its longer side. A clkbuf_16 leaf buffer beside each gate drives its group. A clock gate cannot drive more than a few flip-flops within the clock-pin slew limit of 150 ps at tt, and a gate left whole needs a tree of its own below it, which put its flip-flops up to 1.4 ns behind the ungated ones at ss.
+2. The ungated flip-flops are grouped the same way, each group with a clkbuf_16 leaf buffer and a clkbuf_2 pass buffer in front of it, which stands for a gate's delay. Each lane's nine output flip-flops form a group of their own, and each SRAM clock pin gets a clkbuf_4 with a pass buffer, just outside the macro.
+3. One clkbuf_16 is placed just inside the core below the core_clk pin, in the gap between CR_REF and CR_FB, and held there. It drives the trunk wire to the centre of the core.
+4. The levels from the centre down to the gates and pass buffers are built top down. Each level splits its pins into groups of equal count, so that the buffers of one level carry like loads, and places the next level's buffers at the groups' median points. The two buffers at the centre drive one half of the core each, and each half and each quarter has four buffers side by side, one for each of its four parts. A buffer at the last level drives at most 12 gates or pass buffers.
+5. Every gate or pass buffer whose flip-flops lead the 90th percentile of arrivals at ss gets a chain of clkbuf_4 cells in front of it, one for each 0.4 ns of lead.
+6. The trunk nets get a non-default rule of double width and spacing. fb_clk and ring_clk get small trees from the tree builder, and the inverters that synthesis puts in front of falling-edge flip-flops are resized to clkinv_4.
+
+A path from the core_clk pin to a flip-flop then has seven cells: the trunk buffer, three levels of clkbuf_16, the last-level buffer, the gate or pass buffer and the leaf buffer.
 
 There is one txclk phase register. Each lane's output register copies it through the same pipeline as that lane's data, so each txclk pin and its eight data pins leave flip-flops on one clock leaf. txclk0 to txclk7 are generated clocks, divided by 2 from core_clk, on the ``txclk[n]`` ports, and lane n's data are timed against txclkN at the pins on both edges.
 
@@ -173,16 +184,19 @@ Each stage reads the database of the stage before it and writes its own, so a ru
      - Does
    * - 4_1_cts
      - ``flow/cts.tcl``
-     - clones the clock gates, builds the trunk and the trees, delays the SRAM clock pins and the ungated register tree
+     - clones the clock gates, gives every group of flip-flops a leaf buffer, builds the trunk and the core_clk levels, balances the last level at ss, and builds the fb_clk and ring_clk trees
    * - 4_2_repair
      - ``flow/cts_repair.tcl``
      - reads the constraints again with the tree built, repairs setup at ss and hold with 0.15 ns of margin, and legalizes
    * - 5_1_grt
      - ``flow/global_route.tcl``
-     - routes globally on met1 to met4 (clocks on met3 and met4), with ten congestion rounds
+     - routes globally on met1 to met4 (clocks on met3 and met4), with 50 congestion rounds, repairs slew, load, setup and hold on the global routes, repairs antennas with a margin of 30%, and lists any route across an SRAM
    * - 5_2_route
      - ``flow/detail_route.tcl``
-     - routes in detail with a fixed seed, then repairs antennas and reroutes until none is left
+     - routes in detail with a fixed seed, then repairs any antenna left and reroutes once
+   * - 5_3_eco
+     - ``flow/eco.tcl``
+     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, and routes their nets again
    * - 6_final
      - ``flow/final.tcl``
      - fills the rows and checks the supplies, antennas and routing

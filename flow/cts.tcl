@@ -8,16 +8,36 @@ proc microns {value} {
     return [expr {round($value * $dbu)}]
 }
 
-foreach name {clock_cluster_size clock_cluster_diameter gate_cluster_size gate_leaf_size gate_leaf_diameter trunk_buffer_spacing branch_distance} {
+foreach name {gate_cluster_size gate_cluster_span leaf_cluster_size leaf_cluster_span clock_tree_levels clock_balance_percentile} {
     if {[info exists ::env([string toupper $name])]} { set $name $::env([string toupper $name]) }
 }
 
 set core [$block getCoreArea]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# Split a list of pins into groups of at most size pins by halving along the longer side
-proc split_pins {pins size} {
-    if {[llength $pins] <= $size} { return [list $pins] }
+# Split a list of pins into groups of at most size pins, each spanning at most span
+# (half perimeter, dbu; 0 for no limit), by halving along the longer side
+proc split_pins {pins size {span 0}} {
+    if {[llength $pins] <= 1} { return [list $pins] }
+    set points {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] - x y
+        lappend points [list $pin $x $y]
+    }
+    set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $pins] <= $size && ($span == 0 || $width + $height <= $span)} { return [list $pins] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 $half-1] $size $span] [split_pins [lrange $sorted $half end] $size $span]]
+}
+
+# Split a list of pins into parts groups of equal count (parts a power of two)
+proc split_count {pins parts} {
+    if {$parts <= 1 || [llength $pins] <= 1} { return [list $pins] }
     set points {}
     foreach pin $pins {
         lassign [$pin getAvgXY] - x y
@@ -28,7 +48,37 @@ proc split_pins {pins size} {
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
     set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_pins [lrange $sorted 0 $half-1] $size] [split_pins [lrange $sorted $half end] $size]]
+    return [concat [split_count [lrange $sorted 0 $half-1] [expr {$parts / 2}]] [split_count [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+# Median point of a list of pins
+proc pins_median {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle [expr {[llength $pins] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+# Put a clock buffer at x y between a driving net and a list of input pins
+proc drive_pins {master name net pins x y} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
 # Give each lane output register the same load: its pin's buffer and, for the scan path
@@ -64,11 +114,12 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 puts "cts: $isolated lane output registers given a scan buffer"
 
-# Clone each clock gate that drives more than one leaf's worth of registers, one gate for
-# each group of nearby registers. Every gate then drives its registers directly as a leaf
-# of the core_clk tree. A gate left whole needs a tree of its own below it, which put its
-# registers up to 1.4 ns behind the ungated ones at ss.
+# Clone each clock gate, one gate for each group of nearby registers, and put a leaf
+# buffer beside each gate to drive its group. A clock gate cannot drive more than a few
+# registers within the 150 ps clock-pin slew at tt, and a gate left whole needs a tree of
+# its own below it, which put its registers up to 1.4 ns behind the ungated ones at ss.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 set gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq [$gate_master getName]} { lappend gates $inst }
@@ -81,44 +132,29 @@ foreach gate $gates {
     foreach iterm [$gated_net getITerms] {
         if {[[$iterm getInst] getName] ne [$gate getName]} { lappend loads $iterm }
     }
-    set groups [split_pins $loads $gate_cluster_size]
     set index 0
-    foreach group [lrange $groups 1 end] {
-        incr index
-        set name [$gate getName]_clone_$index
-        set clone [odb::dbInst_create $block $gate_master $name]
-        foreach pin {CLK GATE SCE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    foreach group [split_pins $loads $gate_cluster_size [microns $gate_cluster_span]] {
+        if {$index == 0} {
+            set clone $gate
+            set net $gated_net
+        } else {
+            set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone_$index]
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gated_net getName]_$index]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            incr clones
         }
-        set net [odb::dbNet_create $block [$gated_net getName]_$index]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] - x y
-            incr sum_x $x
-            incr sum_y $y
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        lassign [pins_median $group] x y
+        $clone setLocation $x $y
         $clone setPlacementStatus PLACED
-        incr clones
+        drive_pins $leaf_master [$gate getName]_leaf_$index $net $group $x $y
+        incr index
     }
-
-    # Move the original to the centre of the group that it keeps
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [lindex $groups 0] {
-        lassign [$iterm getAvgXY] - x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set kept [llength [lindex $groups 0]]
-    if {$kept} { $gate setLocation [expr {$sum_x / $kept}] [expr {$sum_y / $kept}] }
 }
-puts "cts: [llength $gates] clock gates, $clones clones added"
+puts "cts: [llength $gates] clock gates, $clones clones added, each with a leaf buffer"
 
 # Find the core_clk pin on the north edge and move every load to the root net that the
 # tree builder starts from
@@ -163,17 +199,143 @@ for {set index 0} {$index < $count} {incr index} {
 lappend trunk_nets $root_net
 global_connect
 
-# Legalize the gates and the trunk before the tree builder reads their places, and hold
-# the trunk there: the tree builder otherwise moves the root net's driver to the centre.
+# Legalize the trunk, then hold it there through every legalization below
+global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 for {set index 0} {$index < $count} {incr index} {
     [$block findInst core_clk_trunk_$index] setPlacementStatus FIRM
 }
 
-# Build a tree for the core_clk root and the feedback and ring clocks. The clock gates
-# are leaves of the core_clk tree and drive their registers without a tree of their own.
-set tree_nets [list core_clk_root [[[$block findBTerm fb_clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]]
+# Sort the root net's loads into the drivers of the last two levels: the clock gates with
+# their leaf buffers, and a pass buffer and a leaf buffer for each lane's nine output
+# registers, for each SRAM clock pin and for each group of nearby ungated registers. The
+# pass buffer stands for the gate's delay.
+set pass_master [[ord::get_db] findMaster $clock_pass_buffer]
+proc leaf_pair {master name pins x y} {
+    global pass_master root_net
+    set pass [drive_pins $pass_master ${name}_pass $root_net {} $x $y]
+    drive_pins $master ${name}_leaf [[$pass findITerm X] getNet] $pins $x $y
+    return [$pass findITerm A]
+}
+set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
+set tree_master [[ord::get_db] findMaster $clock_tree_buffer]
+set leaf_pins {}
+set lane_pins {}
+set ungated {}
+set srams {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    foreach register [lane_output_registers $block $lane] {
+        dict set lane_of [$register getName] $lane
+    }
+}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match core_clk_trunk_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] eq [$gate_master getName]} {
+        lappend leaf_pins $iterm
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend srams $iterm
+    } elseif {[dict exists $lane_of [$inst getName]]} {
+        dict lappend lane_pins [dict get $lane_of [$inst getName]] $iterm
+    } else {
+        lappend ungated $iterm
+    }
+}
+if {[dict size $lane_pins] != 8} { error "cts: lane output registers of [dict size $lane_pins] lanes are on core_clk's root" }
+
+# Clock each lane's output registers from one leaf buffer, so that txclk and its data
+# leave on one clock edge at one time
+dict for {lane pins} $lane_pins {
+    if {[llength $pins] != 9} { error "cts: lane $lane has [llength $pins] output registers on core_clk's root" }
+    lassign [pins_median $pins] x y
+    lappend leaf_pins [leaf_pair $leaf_master core_clk_lane${lane} $pins $x $y]
+}
+
+# Give each SRAM clock pin a buffer of its own just outside the macro
+foreach iterm $srams {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] - x y
+    set box [$inst getBBox]
+    set clearance [microns [expr {$macro_halo + 3.0}]]
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    switch [lindex [lsort -real -stride 2 -index 0 $gaps] 1] {
+        west { set x [expr {[$box xMin] - $clearance}] }
+        east { set x [expr {[$box xMax] + $clearance}] }
+        south { set y [expr {[$box yMin] - $clearance}] }
+        north { set y [expr {[$box yMax] + $clearance}] }
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $clearance)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $clearance)}]
+    set name [string map {\\ {} . _} [$inst getName]]_[[$iterm getMTerm] getName]
+    lappend leaf_pins [leaf_pair $sram_master $name [list $iterm] $x $y]
+}
+
+# Group the ungated registers by place and give each group a leaf buffer
+set index 0
+foreach group [split_pins $ungated $leaf_cluster_size [microns $leaf_cluster_span]] {
+    lassign [pins_median $group] x y
+    lappend leaf_pins [leaf_pair $leaf_master core_clk_leaf_[incr index] $group $x $y]
+}
+puts "cts: [llength $leaf_pins] last-level drivers, $index of them for [llength $ungated] ungated registers"
+
+# Build the levels between the trunk and the last-level drivers, top down. Each node splits
+# its pins into groups of equal count, so that the buffers of one level carry like loads,
+# and its children stand at their groups' median points. A node's buffers stand side by
+# side, each driving at most limit children, to keep the long upper wires fast. The last
+# level puts a buffer at the median of each group of at most limit pins.
+proc build_node {pins levels net prefix x y} {
+    global tree_master
+    lassign [lindex $levels 0] fanout limit
+    if {[llength $levels] == 1} {
+        set parts 1
+        while {[llength $pins] > $parts * $limit} { set parts [expr {$parts * 2}] }
+        set index 0
+        foreach group [split_count $pins $parts] {
+            lassign [pins_median $group] group_x group_y
+            drive_pins $tree_master ${prefix}_[incr index] $net $group $group_x $group_y
+        }
+        return
+    }
+    set groups [split_count $pins $fanout]
+    set index 0
+    for {set first 0} {$first < [llength $groups]} {incr first $limit} {
+        set driver [drive_pins $tree_master ${prefix}_[incr index] $net {} $x $y]
+        set child 0
+        foreach group [lrange $groups $first [expr {$first + $limit - 1}]] {
+            lassign [pins_median $group] group_x group_y
+            build_node $group [lrange $levels 1 end] [[$driver findITerm X] getNet] ${prefix}_${index}_[incr child] $group_x $group_y
+        }
+    }
+}
+build_node $leaf_pins $clock_tree_levels $root_net core_clk_tree $pin_x $centre_y
+puts "cts: core_clk tree of levels $clock_tree_levels from the core's centre"
+global_connect
+
+# Give the inverters that clock falling-edge registers a clock inverter's drive. Synthesis
+# leaves an inv_1, which missed the clock-pin slew limit with eight registers behind it.
+set clock_inverter [[ord::get_db] findMaster $clock_inverter_cell]
+set resized 0
+foreach inst [$block getInsts] {
+    if {![regexp {__(clk)?inv_} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK CLK_N}} {
+            $inst swapMaster $clock_inverter
+            incr resized
+            break
+        }
+    }
+}
+puts "cts: $resized clock inverters resized to $clock_inverter_cell"
+
+# Build small trees for the feedback and ring clocks
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+set tree_nets [list [[[$block findBTerm fb_clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]]
 set_routing_layers -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
@@ -182,9 +344,6 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -macro_clustering_size $gate_leaf_size \
-    -macro_clustering_max_diameter $gate_leaf_diameter \
-    {*}[expr {[info exists branch_distance] ? [list -branching_point_buffers_distance $branch_distance -distance_between_buffers $branch_distance] : {}}] \
     -apply_ndr none
 repair_clock_nets
 
@@ -196,34 +355,6 @@ foreach net $trunk_nets {
 
 # Legalize the clock buffers
 detailed_placement
-check_placement -verbose
-
-# Put each lane's nine output registers on one leaf, the one that clocks most of them, so
-# that txclk and its data leave on one clock edge at one time
-set moved 0
-for {set lane 0} {$lane < 8} {incr lane} {
-    set counts {}
-    set registers [lane_output_registers $block $lane]
-    foreach register $registers {
-        dict incr counts [[[$register findITerm CLK] getNet] getName]
-    }
-    set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
-    foreach register $registers {
-        set clock_pin [$register findITerm CLK]
-        set old [$clock_pin getNet]
-        if {[$old getName] eq $leaf} continue
-        $clock_pin disconnect
-        $clock_pin connect [$block findNet $leaf]
-        incr moved
-        # Remove a leaf buffer left with nothing to drive
-        if {[llength [$old getITerms]] == 1} {
-            set driver [[lindex [$old getITerms] 0] getInst]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old
-        }
-    }
-}
-puts "cts: $moved lane output registers moved onto their lane's leaf"
 
 # Put a chain of delay buffers in front of a clock pin, at x y
 proc delay_clock_pin {iterm stages master prefix x y} {
@@ -242,71 +373,76 @@ proc delay_clock_pin {iterm stages master prefix x y} {
     }
 }
 
-# Median late arrival at ss over a list of clock pins
-proc median_arrival {pins} {
-    set arrivals {}
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+# Mean late arrival at ss over the clock pins below a last-level driver, through its leaf
+# buffer
+proc leaf_arrival {driver} {
+    set output [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    set nets [list [[$driver findITerm $output] getNet]]
+    set sum 0.0
+    set count 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+                continue
+            }
+            set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+            if {![string is double -strict $arrival]} continue
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
     }
-    if {![llength $arrivals]} { error "cts: no clock arrival found" }
+    if {!$count} { error "cts: no clock arrival behind [$driver getName]" }
+    return [expr {$sum / $count}]
+}
+
+# Report the spread of core_clk arrivals at ss
+proc report_arrivals {label} {
+    set arrivals {}
+    foreach pin [concat [all_registers -clock core_clk -clock_pins] [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "name == clk0"]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > -1e6} { lappend arrivals $arrival }
+    }
     set arrivals [lsort -real $arrivals]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set count [llength $arrivals]
+    puts [format "cts: %s: core_clk at ss over %d pins: min %.3f, median %.3f, max %.3f, skew %.3f ns" $label $count \
+        [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_arrivals "as built"
+
+# Delay each last-level driver whose registers lead the late ones. The target is a high
+# percentile of the drivers' arrivals, so that the insertion delay does not grow.
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-
-# Delay the ungated register tree to the gated registers' median arrival at ss. The tree
-# builder balances the register tree against the clock gates' inputs, so the registers
-# behind each gate come later by the gate's own delay.
-set ungated {}
-set gated {}
-foreach pin [all_registers -rise_clock core_clk -clock_pins] {
-    if {[string match *core_clk_root_regs* [get_full_name [get_nets -of_objects $pin]]]} {
-        lappend ungated $pin
-    } else {
-        lappend gated $pin
-    }
+set drivers {}
+foreach pin $leaf_pins {
+    set driver [$pin getInst]
+    lappend drivers [list $driver [leaf_arrival $driver]]
 }
-set target [median_arrival $gated]
-set lead [expr {$target - [median_arrival $ungated]}]
-set stages [expr {int(round($lead / $clock_delay_stage))}]
-foreach iterm [[$block findNet core_clk_root_regs] getITerms] {
-    if {[$iterm isOutputSignal]} { set regs_pin [[$iterm getInst] findITerm A] }
+set sorted [lsort -real -index 1 $drivers]
+set target [lindex $sorted [expr {int([llength $sorted] * $clock_balance_percentile / 100.0)}] 1]
+set delayed 0
+foreach entry $drivers {
+    lassign $entry driver arrival
+    set stages [expr {int(round(($target - $arrival) / $clock_delay_stage))}]
+    if {$stages < 1} continue
+    set pin [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+    lassign [$driver getLocation] x y
+    delay_clock_pin $pin $stages $delay_master [string map {\\ {} . _} [$driver getName]] $x $y
+    incr delayed
 }
-lassign [$regs_pin getAvgXY] - x y
-delay_clock_pin $regs_pin $stages $delay_master regs_root $x $y
-puts "cts: gated registers' median [format %.3f $target] ns at ss, [llength $ungated] ungated registers lead by [format %.3f $lead] ns, $stages delay stages"
-
-# Delay each SRAM clock pin likewise, just outside the macro beside the pin
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin_name {clk0} {
-        set iterm [$inst findITerm $pin_name]
-        set lead [expr {$target - [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]}]
-        set stages [expr {int(round($lead / $clock_delay_stage))}]
-        lassign [$iterm getAvgXY] - x y
-        set box [$inst getBBox]
-        set clearance [microns [expr {$macro_halo + 3.0}]]
-        set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
-            [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
-        switch [lindex [lsort -real -stride 2 -index 0 $gaps] 1] {
-            west { set x [expr {[$box xMin] - $clearance}] }
-            east { set x [expr {[$box xMax] + $clearance}] }
-            south { set y [expr {[$box yMin] - $clearance}] }
-            north { set y [expr {[$box yMax] + $clearance}] }
-        }
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - $clearance)}]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - $clearance)}]
-        delay_clock_pin $iterm $stages $delay_master [string map {\\ {} . _} [$inst getName]]_$pin_name $x $y
-        puts "cts: [$inst getName]/$pin_name leads by [format %.3f $lead] ns, $stages delay stages"
-    }
-}
+puts [format "cts: %d of %d last-level drivers delayed toward %.3f ns at ss" $delayed [llength $drivers] $target]
 global_connect
 detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
+report_arrivals "balanced"
 
 # Report the trees with placement parasitics
 report_clock_skew -setup

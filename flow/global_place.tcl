@@ -43,8 +43,10 @@ foreach inst [$block getInsts] {
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# Put an instance on the free site nearest to x y and hold it there through global placement
-proc place_near {inst x y} {
+# Put an instance on the free site nearest to x y and hold it there through global placement.
+# With a reach (dbu), each row is searched that far either side before the next row is
+# tried, so that a crowded row sends an instance up a row rather than far along it.
+proc place_near {inst x y {reach 0}} {
     global rows occupied
     set width [[$inst getMaster] getWidth]
     set candidates {}
@@ -53,10 +55,14 @@ proc place_near {inst x y} {
         if {$x < $row_left || $x > $row_right} continue
         lappend candidates [list [expr {abs($row_y - $y)}] {*}$row]
     }
-    foreach candidate [lsort -integer -index 0 $candidates] {
+    set candidates [lsort -integer -index 0 $candidates]
+    if {$reach > 0} { set candidates [concat [lrange $candidates 0 5] $candidates] }
+    set pass 0
+    foreach candidate $candidates {
         lassign $candidate - row_y row_left row_right orient site
-        set start [expr {$row_left + (($x - $row_left) / $site) * $site}]
-        for {set step 0} {$step < 200} {incr step} {
+        set start [expr {$row_left + (($x - $row_left - $width / 2) / $site) * $site}]
+        set steps [expr {$reach > 0 && [incr pass] <= 6 ? $reach / $site + 1 : 200}]
+        for {set step 0} {$step < $steps} {incr step} {
             foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
                 set right [expr {$left + $width}]
                 if {$left < $row_left || $right > $row_right} continue
@@ -120,7 +126,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
         if {[[$inst getMaster] getType] ne "CORE"} continue
         set pin [port_pin $inst Q]
         if {$pin eq ""} { error "global_place: [$inst getName] drives no lane pin" }
-        place_near $inst [lindex $pin 0] [expr {[$core yMin] + $inside}]
+        place_near $inst [lindex $pin 0] [expr {[$core yMin] + $inside}] [microns $lane_register_reach]
         incr placed
     }
 }
@@ -173,6 +179,22 @@ foreach {pattern edge} {thru_in_* west thru_out_* east} {
     puts "global_place: $placed through-bus registers placed at the $edge edge"
 }
 
+# Put the feedback lane's capture registers, rising and falling edge, beside their pins, so
+# that the feedback clock tree stays small and local
+set inside [microns $lane_register_inset]
+set placed 0
+foreach bterm [$block getBTerms] {
+    if {![string match {fb_data*} [$bterm getName]] && [$bterm getName] ne "fb_valid"} continue
+    set registers [port_registers $bterm]
+    if {[llength $registers] != 2} { error "global_place: [$bterm getName] reaches [llength $registers] registers, not 2" }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach register $registers {
+        place_near $register [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMin] + $inside}] [microns $lane_register_reach]
+        incr placed
+    }
+}
+puts "global_place: $placed feedback capture registers placed"
+
 # Find the registers that capture a net, directly or behind one gate such as a load-enable mux
 proc capture_registers {net} {
     set found {}
@@ -215,6 +237,50 @@ foreach inst [$block getInsts] {
 }
 puts "global_place: $placed SRAM read capture registers placed"
 
+# Find the register that drives a net, directly or through buffers
+proc driving_register {net} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {__se?df} $master]} { return $driver }
+        if {![string match *buf* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Put each SRAM's address, data and control registers just outside the macro, beside the
+# pin that they drive. The four frame buffers share one writer, and left to the placer
+# every macro's write registers gathered at FB0's south-east corner, from where four
+# 32-bit buses left for the other corners and the router shorted there.
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![regexp {^(din0|addr0|wmask0|web0|csb0)} $name] || [$iterm getNet] eq "NULL"} continue
+        set register [driving_register [$iterm getNet]]
+        if {$register eq "" || [$register getPlacementStatus] eq "FIRM"} continue
+        lassign [$iterm getAvgXY] - x y
+        set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+            [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+        switch [lindex [lsort -real -stride 2 -index 0 $gaps] 1] {
+            west { set x [expr {[$box xMin] - $outside - [[$register getMaster] getWidth]}] }
+            east { set x [expr {[$box xMax] + $outside}] }
+            south { set y [expr {[$box yMin] - $outside}] }
+            north { set y [expr {[$box yMax] + $outside}] }
+        }
+        place_near $register $x $y
+        incr placed
+    }
+}
+puts "global_place: $placed SRAM input registers placed"
+
 
 # Give every constant load its own tie cell nearby. Synthesis leaves one tie cell for the
 # whole block, whose long nets the repair that follows does not buffer.
@@ -232,7 +298,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}] \
+global_placement -density $place_density \
+    {*}[expr {$place_timing_driven ? "-timing_driven -timing_driven_net_reweight_overflow [list $place_timing_overflow]" : ""}] \
     {*}[expr {$place_routability_driven ? "-routability_driven -routability_max_density $place_routability_max_density" : ""}]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }

@@ -14,8 +14,9 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Route. Overflow left after the iterations is reported and left to the detailed router,
-# whose violations sign-off judges.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
+# whose violations sign-off judges. Ten congestion iterations left routes across FB0 and
+# CR_REF on met1 and met2, which the detailed router cannot take back.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
 
 # Legalize what repair added. A buffer that repair puts on a long wire over an SRAM can lie
 # farther from a free site than the placer's default reach, so a failure is retried wider.
@@ -35,7 +36,7 @@ report_worst_slack -min
 # Repair slew and load on the routed lengths, then route the nets that changed.
 # Long clock-gate enables and reset trees miss the slew limit only once routed.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design -verbose
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin -verbose
 global_route -start_incremental
 legalize_new_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt
@@ -48,6 +49,42 @@ global_route -start_incremental
 legalize_new_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
 check_placement -verbose
+
+# Repair antennas on the global routes, with margin, so that detailed routing meets the
+# rule in one pass. Diodes added after detailed routing cost another routing of the block.
+repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
+# Report the routes that cross an SRAM. The SRAMs obstruct met1 to met3 almost edge to
+# edge, so such a route ends as shorts on the macro's inner metal. The inset of two gcells
+# keeps pin access at the edges out of the count.
+set inset [expr {round($sram_route_inset * $dbu)}]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend srams $inst }
+}
+set crossings 0
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni {met1 met2 met3}} continue
+        set box [$guide getBox]
+        set hit ""
+        foreach inst $srams {
+            set macro [$inst getBBox]
+            if {[$box xMax] > [$macro xMin] + $inset && [$box xMin] < [$macro xMax] - $inset &&
+                [$box yMax] > [$macro yMin] + $inset && [$box yMin] < [$macro yMax] - $inset} {
+                set hit $inst
+                break
+            }
+        }
+        if {$hit ne ""} {
+            puts "global_route: [$net getName] crosses [$hit getName] on [[$guide getLayer] getName]"
+            incr crossings
+            break
+        }
+    }
+}
+puts "global_route: $crossings nets routed across an SRAM"
 
 puts "global_route: after repair"
 estimate_parasitics -global_routing

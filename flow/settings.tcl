@@ -18,9 +18,11 @@ set thru_pin_span 300.0
 
 # Placement
 set lane_register_inset 4.0
+set lane_register_reach 6.0
 set thru_register_inset 12.0
 set place_density 0.40
 set place_timing_driven 0
+set place_timing_overflow {60 40 25}
 set place_routability_driven 1
 set place_routability_max_density 0.60
 
@@ -30,27 +32,39 @@ set scan_chains 8
 
 # Clock trees
 set gate_cluster_size 24
+set gate_cluster_span 180.0
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_buffer_spacing 1000.0
 set trunk_top_inset 5.0
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_levels {{2 1} {4 1} {4 1} {0 12}}
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_pass_buffer sky130_fd_sc_hd__clkbuf_2
+set leaf_cluster_size 24
+set leaf_cluster_span 180.0
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_delay_stage 0.40
+set clock_inverter_cell sky130_fd_sc_hd__clkinv_4
+set clock_balance_percentile 90
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 30
 set clock_cluster_diameter 80
-set gate_leaf_size 20
-set gate_leaf_diameter 120
-set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
-set clock_delay_stage 0.40
 set min_clock_layer met3
 set clock_wire_layer met3
 
 # Timing repair
 set setup_repair_margin 0.0
 set hold_repair_margin 0.15
+set design_repair_margin 20
 
 # Routing
 set min_routing_layer met1
 set max_routing_layer met4
 set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set route_congestion_iterations 50
+set sram_route_inset 14.0
 set route_end_iteration 30
-set antenna_rounds 2
+set antenna_ratio_margin 30
+set antenna_rounds 1
