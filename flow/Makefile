@@ -9,10 +9,10 @@ NUM_CORES ?= 8
 # Detailed routing gets most of the machine. Its result depends on the thread count,
 # so the count is pinned and stamped.
 ROUTE_CORES ?= 14
-# Detailed-routing iteration cap. Eight iterations took the first converging route from
-# 78,530 violations to 704 in an hour, and each later one gained about 5%. The settings'
-# cap applies when this is empty.
-ROUTE_END_ITERATION ?= 8
+# Detailed-routing iteration cap. The router stops earlier once it is clean; the cap keeps
+# a congested routing within a set time (eight iterations took an hour on the first
+# converging route). The settings' cap applies when this is empty.
+ROUTE_END_ITERATION ?= 16
 PLACE_TIMING_DRIVEN ?= 0
 
 KIT_DIR = $(BUILD_DIR)/kit
@@ -41,7 +41,7 @@ ORFS_RESULTS = $(ORFS_DIR)/results/sky130hd/cleburne_sla/base
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: kit synth floorplan global place timing cts route final views check check-fails image clean FORCE
+.PHONY: kit synth floorplan global place timing cts route eco final views check check-fails image clean FORCE
 .DEFAULT_GOAL := place
 
 kit: $(KIT_FILES)
@@ -52,6 +52,7 @@ place: $(BUILD_DIR)/3_3_place.odb
 timing: $(REPORTS)/3_timing_func.txt $(REPORTS)/3_timing_shift.txt
 cts: $(BUILD_DIR)/4_2_repair.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 
 # Copy the SRAM views. The Liberty copy drops the 0.04 ns slew limit on address and mask
@@ -98,7 +99,8 @@ $(eval $(call stage,4_1_cts,3_3_place,cts,$(TIMED)))
 $(eval $(call stage,4_2_repair,4_1_cts,cts_repair,$(TIMED)))
 $(eval $(call stage,5_1_grt,4_2_repair,global_route,$(TIMED)))
 $(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_CORES) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION),$(ROUTE_OPENROAD)))
-$(eval $(call stage,6_final,5_2_route,final))
+$(eval $(call stage,5_3_eco,5_2_route,eco,$(TIMED) ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
+$(eval $(call stage,6_final,5_3_eco,final))
 
 # Hand-off views: netlist, abstract, parasitics, constraints, Liberty by corner and GDS
 VIEWS = $(BUILD_DIR)/views

@@ -12,6 +12,10 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair slew and load first. Each clock gate's enable now drives one gate per group of
+# flip-flops, up to 38 across the core, and unbuffered such a net reached 12 ns of slew.
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin -verbose
+
 # Repair setup at ss, then hold at both corners with margin for routing
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
