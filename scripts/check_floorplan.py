@@ -54,7 +54,7 @@ class Checker:
 
 def read_settings(path):
     settings = {}
-    pattern = re.compile(r"^set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$")
+    pattern = re.compile(r"^set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|\S+)\s*$")
     for number, line in enumerate(path.read_text().splitlines(), 1):
         text = line.strip()
         if not text or text.startswith("#"):
