@@ -99,8 +99,10 @@ $(eval $(call stage,4_1_cts,3_3_place,cts,$(TIMED)))
 $(eval $(call stage,4_2_repair,4_1_cts,cts_repair,$(TIMED)))
 $(eval $(call stage,5_1_grt,4_2_repair,global_route,$(TIMED)))
 $(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_CORES) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION),$(ROUTE_OPENROAD)))
+# The ECO stage is built on its own (make eco) and is not yet part of the main run: its
+# detailed routing stopped on DRT-1010 (non-orthogonal wires) in the second whole run.
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(TIMED) ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
-$(eval $(call stage,6_final,5_3_eco,final))
+$(eval $(call stage,6_final,5_2_route,final))
 
 # Hand-off views: netlist, abstract, parasitics, constraints, Liberty by corner and GDS
 VIEWS = $(BUILD_DIR)/views
