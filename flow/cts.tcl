@@ -8,6 +8,13 @@ proc microns {value} {
     return [expr {round($value * $dbu)}]
 }
 
+# Name a new cell after an instance without hierarchy or bus brackets. Brackets left in a
+# flat name read as a bus index in the netlist and the SPEF, and sign-off then found no
+# parasitics on 293 nets of the tree.
+proc plain_name {name} {
+    return [string map {\\ {} . _ [ _ ] _} $name]
+}
+
 foreach name {gate_cluster_size gate_cluster_span leaf_cluster_size leaf_cluster_span clock_tree_levels clock_balance_percentile} {
     if {[info exists ::env([string toupper $name])]} { set $name $::env([string toupper $name]) }
 }
@@ -269,7 +276,7 @@ foreach iterm $srams {
     }
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - $clearance)}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - $clearance)}]
-    set name [string map {\\ {} . _} [$inst getName]]_[[$iterm getMTerm] getName]
+    set name [plain_name [$inst getName]]_[[$iterm getMTerm] getName]
     lappend leaf_pins [leaf_pair $sram_master $name [list $iterm] $x $y]
 }
 
@@ -434,7 +441,7 @@ foreach entry $drivers {
     if {$stages < 1} continue
     set pin [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
     lassign [$driver getLocation] x y
-    delay_clock_pin $pin $stages $delay_master [string map {\\ {} . _} [$driver getName]] $x $y
+    delay_clock_pin $pin $stages $delay_master [plain_name [$driver getName]] $x $y
     incr delayed
 }
 puts [format "cts: %d of %d last-level drivers delayed toward %.3f ns at ss" $delayed [llength $drivers] $target]
