@@ -106,3 +106,23 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      - 3,789 router markers, 1,222 shorts (sign-off routing)
      - 1.21 mm2 routed, 56.1% with the macros
      - r09_signoff_first.rst
+   * - r10
+     - a5a4dba
+     - clock tree trials on r09's placement
+     - -1.11 after the tree and repair (new placement)
+     - -12.35 after repair
+     - +0.15 after repair
+     -
+     -
+     -
+     - r10_clock_tree_own.rst
+   * - r11
+     - 34c2780
+     - routed, GDS, views, whole sign-off run
+     - -1.884 (sign-off, func, ss)
+     - -331.7
+     - +0.077 (lane output hold, ss)
+     - 0; router 81,231 to 0 violations in seven iterations, 9 after the antenna round
+     - 8 router markers, 4 DRC markers (sign-off)
+     - 1.28 mm2 routed, 58.6% with the macros
+     - r11_signoff_second.rst

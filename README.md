@@ -4,7 +4,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 
 ![Routed layout, coloured by unit](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. **The RTL is frozen** at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. The flow runs from synthesis through scan, the clock trees, timing repair, global and detailed routing, antenna repair and fill to the GDS and the hand-off views. The first whole sign-off run (runs/r09_signoff_first.rst) ends in SIGNOFF FAIL. It passed 22 groups, among them the gate-level bench, equivalence, crossings, power and IR drop, and failed on routing, antennas, DRC, LVS, setup and lane output hold, clock slew and port skew, and slew. The lane skew report and the scan shift simulation pass on the routed layout, and the clock tree misses the specification's insertion delay and skew. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. **The RTL is frozen** at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. The flow runs from synthesis through scan, the project's own clock tree, timing repair, global and detailed routing, antenna repair and fill to the GDS and the hand-off views. The second whole sign-off run (runs/r11_signoff_second.rst) still ends in SIGNOFF FAIL. Detailed routing now converges, and sign-off finds 8 routing markers, 2 LVS shorts and 23 antenna nets, where the first run (runs/r09_signoff_first.rst) had 3,789 markers and 211 LVS faults. The core_clk tree meets the specification's skew at every corner and misses its 3.5 ns of insertion delay by 87 ps at ss. Setup at ss misses by 1.88 ns, and slew, one recovery path and 14 fb_clk clock pins are over their limits. The ECO stage on the routed layout (`make -C flow eco`) exists but does not yet route cleanly, so it is not part of the main run. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -17,16 +17,16 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `signoff --only mutants`, 4652b5c |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.4% of branches | `signoff --only coverage`, 54c56df |
 | Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py`, 966f7cc |
-| Cell count | about 37,000 placed (ceiling 74,000) | 86,648 logic cells in the final netlist | runs/r09_signoff_first.rst, 5dff0d0 |
-| Utilization at the floorplan | 46% | 45.96%, core 3,122.48 x 1,561.28 um, die 3,162.96 x 1,604.80 um; 56.1% when routed | `scripts/check_floorplan.py`, runs/r09_signoff_first.rst, 5dff0d0 |
-| Setup at ss, both modes | met | func: core_clk -1.573 ns, TNS -253.9 ns; shift: met | runs/r09_signoff_first.rst, 5dff0d0 |
-| Hold at ss and ff, both modes | met | met inside the block; lane output hold -0.075 ns at ss (func) and -0.004 ns at ff (shift) | runs/r09_signoff_first.rst, 5dff0d0 |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 3.263 to 5.137 ns, skew 1.874 ns (routed) | runs/r09_signoff_first.rst, 5dff0d0 |
-| Lane pins to txclk, ss and ff | within 300 ps | 246 ps at ss, 89 ps at ff, txclk pins within 292 ps | runs/r09/, 5dff0d0 |
-| Routing on met1 to met4, no violations | none | 3,789 router markers and 1,222 shorts, 45 antenna nets | runs/r09_signoff_first.rst, 5dff0d0 |
-| DRC and LVS | clean | 625 DRC markers in 12 rules; LVS 53 shorts and 158 wire faults at SRAM edges | runs/r09_signoff_first.rst, 5dff0d0 |
-| Static IR drop | 3% per rail | 0.04% on VDD and VSS, fed at the met5 pins | runs/r09_signoff_first.rst, 5dff0d0 |
-| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | runs/r09_signoff_first.rst, 5dff0d0 |
+| Cell count | about 37,000 placed (ceiling 74,000) | 86,648 logic cells in the final netlist | runs/r11_signoff_second.rst, 34c2780 |
+| Utilization at the floorplan | 46% | 45.96%, core 3,122.48 x 1,561.28 um, die 3,162.96 x 1,604.80 um; 58.6% when routed (sign-off figure) | `scripts/check_floorplan.py`, runs/r11_signoff_second.rst, 34c2780 |
+| Setup at ss, both modes | met | func: core_clk -1.884 ns, TNS -331.7 ns, and recovery -0.973 ns on 12 lane registers; shift: met | runs/r11_signoff_second.rst, 34c2780 |
+| Hold at ss and ff, both modes | met | met, lane output windows included (+0.077 ns worst) | runs/r11_signoff_second.rst, 34c2780 |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 3.019 to 3.587 ns, skew 0.567 ns (routed); skew 0.339 ns at tt, 0.251 ns at ff | runs/r11_signoff_second.rst, 34c2780 |
+| Lane pins to txclk, ss and ff | within 300 ps | 85 ps at ss, 28 ps at ff, txclk pins within 347 ps | runs/r11/, 34c2780 |
+| Routing on met1 to met4, no violations | none | 8 router markers (6 spacing, 2 shorts), 23 antenna nets | runs/r11_signoff_second.rst, 34c2780 |
+| DRC and LVS | clean | 4 DRC markers (m1.2, m2.2, npc.2); LVS 2 shorts | runs/r11_signoff_second.rst, 34c2780 |
+| Static IR drop | 3% per rail | 0.04% on VDD and VSS, fed at the met5 pins (the second run's power and IR checks did not run, see the pending list) | runs/r09_signoff_first.rst, 5dff0d0 |
+| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | runs/r11_signoff_second.rst, 34c2780 |
 
 ## Using the repository
 
