@@ -51,7 +51,7 @@ The plan was reviewed before the RTL was written, against the requirements alone
      - Asynchronous-reset output flip-flops become sdfrtp after scan, whose falling output is 179 ps slower than its rising one, so a lane pin was about 410 ps from its txclk.
      - serious
      - The nine output flip-flops of each lane have no reset and equal drive, and are cleared synchronously from the stage before.
-     - lane skew report on the routed, extracted layout (not yet run)
+     - lane skew report on the routed, extracted layout: worst offset 85 ps at ss and 28 ps at ff (runs/r11_signoff_second.rst)
    * - R9
      - 3% of txclk's period as setup uncertainty on the lane checks left no window that any design meets.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed before the RTL was written, against the requirements alone
      - The SRAMs' 0.04 ns slew limit on address and mask pins is missed at ss even by buf_16.
      - minor
      - The pins are listed as macro pins held to the SDC's limit and driven by a buf_8 within 20 um, and the flow reads a copy of the Liberty without the limit.
-     - slew report at ss on the routed database (not yet run)
+     - sign-off's slew check at ss on the routed database (runs/r11_signoff_second.rst), which still fails, on SRAM pins too
    * - R12
      - In the flush corners the unused port 1's csb1 and clk1 face the die edge with no room for tie nets.
      - minor
