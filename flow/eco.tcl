@@ -28,10 +28,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Note each cell's master, so that new and resized cells can be told apart
-set masters [dict create]
+# Note each cell's master and the net on each of its pins, so that new, resized and
+# reconnected cells can be told apart. Repair also swaps the inputs of unchanged cells and
+# moves loads to clones, and the wires of those nets then end at the wrong pins (DRT-1010).
+proc connections {inst} {
+    set pins [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName]=[$net getName] }
+    }
+    return $pins
+}
+set before [dict create]
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [connections $inst]
 }
 
 # Repair slew and load, then setup at ss and hold at both corners, on the extracted wires
@@ -41,13 +51,12 @@ repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
 set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-# Legalize the new and resized cells only. Every other cell is locked, so that its wires
-# stay valid.
+# Legalize the changed cells only. Every other cell is locked, so that its wires stay valid.
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [connections $inst]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -61,7 +70,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: [llength $changed] cells added, resized or reconnected"
 
 # Take up the wires of every net on a changed cell, and route those nets again
 set nets [dict create]
