@@ -196,7 +196,7 @@ Each stage reads the database of the stage before it and writes its own, so a ru
      - routes in detail with a fixed seed, then repairs any antenna left and reroutes once
    * - 5_3_eco
      - ``flow/eco.tcl``
-     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, and routes their nets again. It runs only as ``make -C flow eco`` for now, since its routing stopped on wires read back from the routed database (runs/r11_signoff_second.rst), and 6_final reads 5_2_route
+     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, and routes their nets again. It runs only as ``make -C flow eco`` for now, since its routing stops on DRT-1010 (runs/r11_signoff_second.rst), and 6_final reads 5_2_route
    * - 6_final
      - ``flow/final.tcl``
      - fills the rows and checks the supplies, antennas and routing

@@ -48,7 +48,11 @@ Its detailed routing did not end. It assigned tracks for every net, not only the
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(48.99, 22.1) end=(49.22, 18.7), layer met4 on net net45
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(38.41, 967.47) end=(39.33, 966.79), layer met1 on net net1477
 
-net45 is the tie of FB1's port 1, routed into the die margin beside the flush edge, and net1477 a frame-buffer queue net. Neither sat on a cell whose master changed. Decoding every wire of the routed database before the ECO found no non-orthogonal segment in any of its 107,646 nets, so the ECO made them. Its timing repair swaps the inputs of cells it does not resize (436 pin swaps) and moves loads to clone gates (46 clones), and the stage kept the wires of those nets, which then ended at the wrong pins. Since 20a26c6 it compares each cell's pin-to-net map as well as its master. The final stage therefore reads the routed database of the detailed-routing stage directly, and ``make eco`` is a target of its own until the stage routes cleanly. The trial of r09's database (the same script) stopped before routing and so did not show this.
+net45 is the tie of FB1's port 1, routed into the die margin beside the flush edge, and net1477 a frame-buffer queue net. Neither sat on a cell whose master changed. The repair had also swapped pins on 436 cells and moved loads to 46 clone gates, and those cells kept their masters, so 20a26c6 compares each cell's pin-to-net map as well as its master. A second trial of the stage with that change (same routed database, 12 threads) stopped on the same error at the start of its routing, on the same kind of wires (net65, FB3's port 1 tie, and nets near the east edge), so the pin swaps are not the cause, or not the whole cause. A plain detailed routing of the routed database without any ECO change showed no DRT-1010, but stopped after its first iteration on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_fbuf.u_queue.g_carrier\[4\].dibits_q\[2\]$_DFF_PN0_/RESET_B does not have access point
+
+The cause of DRT-1010 in the ECO is therefore not known. The final stage therefore reads the routed database of the detailed-routing stage directly, and ``make eco`` is a target of its own until the stage routes cleanly. The trial of r09's database (the same script) stopped before routing and so did not show this.
 
 Own checks on the routed layout
 -------------------------------
@@ -157,4 +161,4 @@ Floorplan to scan 1 min, global placement 4 min, stitch and detailed placement 1
 Not done
 --------
 
-The ECO with the fix of 20a26c6 has not been through a whole run. Setup at ss is 0.31 ns worse than in r09. Its worst paths are the frame store's state logic into frame_ready and the correlator engine, whose registers still spread over about a millimetre. The recovery miss on the core reset tree is new. The clock-pin slew misses are on the fb_clk tree, which the tree builder still makes. None of these was rerun in this session.
+The ECO stage still stops in routing (DRT-1010, cause not known), and a plain second routing of the database stops on DRT-1231. Setup at ss is 0.31 ns worse than in r09. Its worst paths are the frame store's state logic into frame_ready and the correlator engine, whose registers still spread over about a millimetre. The recovery miss on the core reset tree is new. The clock-pin slew misses are on the fb_clk tree, which the tree builder still makes. None of these was rerun in this session.
