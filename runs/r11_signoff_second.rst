@@ -43,7 +43,7 @@ ECO on the routed layout
 ------------------------
 
 The ECO stage extracted the routed wires (setup at ss -1.61 ns, TNS -218.3), repaired 780 slew and 16 load misses (325 buffers, 367 cells resized) and setup, then hold. 1,451 cells were added or resized and 3,004 nets were routed again.
-Its detailed routing did not end. It assigned tracks for every net, not only the 3,004, and after its first iteration stopped on 232 wires that it read back from the routed database::
+Its detailed routing did not end. It assigned tracks for every net, not only the 3,004, and after its first iteration stopped on 232 wires::
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(48.99, 22.1) end=(49.22, 18.7), layer met4 on net net45
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(38.41, 967.47) end=(39.33, 966.79), layer met1 on net net1477
@@ -52,7 +52,7 @@ net45 is the tie of FB1's port 1, routed into the die margin beside the flush ed
 
     [ERROR DRT-1231] Pin u_fbuf.u_queue.g_carrier\[4\].dibits_q\[2\]$_DFF_PN0_/RESET_B does not have access point
 
-The cause of DRT-1010 in the ECO is therefore not known. The final stage therefore reads the routed database of the detailed-routing stage directly, and ``make eco`` is a target of its own until the stage routes cleanly. The trial of r09's database (the same script) stopped before routing and so did not show this.
+The cause of DRT-1010 in the ECO is not known. The final stage reads the routed database of the detailed-routing stage directly, and ``make -C flow eco`` is a target of its own until the stage routes cleanly. The trial of r09's database (the same script) stopped before routing and so did not show this.
 
 Own checks on the routed layout
 -------------------------------
