@@ -24,6 +24,11 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+
+# Keep the outline frozen at RTL freeze, so that later RTL changes leave it as it is
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 # Leave a margin of whole sites and rows outside the core

@@ -4,6 +4,8 @@
 set core_utilization 46
 set core_aspect 2.0
 set die_margin 20.0
+# Core frozen with the RTL: 46% of the frozen netlist's cells and macros, 2:1
+set core_size {3122.48 1561.28}
 
 # Macros
 set cr_gap 60.0

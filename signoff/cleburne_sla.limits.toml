@@ -136,3 +136,8 @@ max = 0
 [[goal]]
 figure = "bench_loopback_error_ns"
 max = 500
+
+# Outline fixed at RTL freeze: 46% starting utilization, 2:1 core, die 3,162.96 x 1,604.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 5076000
