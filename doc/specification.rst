@@ -356,3 +356,54 @@ The RTL is frozen from the commit that declares it in the README. The outline is
      - 20.24, 21.76
 
 A later RTL change needs a reason from a report, a review finding or a failing test, and the change and its reason are recorded in ``runs/``.
+
+Size
+----
+
+The plan estimated about 40,000 cells before scan and 37,000 placed, and the locked limits set a ceiling of 74,000 cells. Sign-off's size check counts the synthesized netlist: 89,815 cells, or 86,648 with its 3,165 buffers and 2 tie cells set aside, against at most 1.5 times the ceiling. The first count of the whole RTL, a plain Yosys mapping for each CIC order from which ``CIC_ORDER = 3`` was chosen, is in ``runs/r01_first_count.rst``.
+
+The table gives each unit's cells at ``CIC_ORDER = 3`` in the synthesized netlist and in the final netlist of the second whole run (``runs/r11_signoff_second.rst``, flow of commit 34c2780). It is written by ``scripts/unit_cells.py``, which you run from the project root once the flow has built ``build/flow/1_synth.v`` and ``build/flow/6_final.odb``::
+
+    openroad -no_init -no_splash -exit -python scripts/unit_cells.py
+
+A cell is counted in the unit whose instance name it carries. Synthesis keeps names only for registers and clock gates, so every other cell is counted in the unit of the registers, gates and macros that it drives, by a majority of its loads. A cell that drives none of them takes the unit of its drivers. Logic that one unit computes for another is therefore counted where its result is registered. Cells added after synthesis have rows of their own.
+
+.. include:: unit_cells_generated.rst
+
+Three causes apply to every unit. The flow's synthesis maps each carry chain as a Kogge-Stone prefix network (the adder map of OpenROAD-flow-scripts) and lets ABC map against the 12.056 ns period and then buffer and resize. The plain mapping of r01, with Yosys's own Brent-Kung carry, gave 56,870 cells for the same RTL, so the flow's netlist holds 1.58 times as many. Scan replacement swaps each flip-flop for its scan version one for one, which adds area but no cells. The estimates were also made before the design review, whose fixes added arithmetic to the time base, the frame buffer, the scheduler and the correlator (:doc:`design_review`).
+
+.. list-table:: Reasons for the differences
+   :header-rows: 1
+
+   * - Unit
+     - Reason
+   * - Frame buffer
+     - The writer decides each frame at its header (R4, S5 and F1), with the launch window, end time and continuation tests run in turn on one 32-bit ALU whose operand multiplexers are wide. The flip-flops hold each carrier's queue state, the writer's buffer and a register on every FB SRAM pin, so that each access crosses the 3 mm to the corner macros in a cycle of its own. r01 counted about 6,000 cells with a plain mapping.
+   * - Time base
+     - The 88-bit accumulator adds in one cycle. The 1PPS logic forms the 33-bit phase error, the clamped increment correction and the consistency test of rejected edges, which the review added (R5, S2).
+   * - Launch scheduler
+     - Each carrier's 64-bit stream timestamp and 32-bit applied adjustment are flip-flops (768). For each carrier and tick it forms the 64-bit distance, its product by 38,400 as four shifted additions, the 40-bit saturation and the slew of the adjustment by 1/64 sample (S1, F1).
+   * - Shaping engine
+     - One pipelined 22 by 17 bit multiplier with its accumulator serves the filter taps and the Farrow steps, the 257-entry sine table is logic, and each carrier's 103-bit state is a bank of flip-flops (824). r01 counted about 7,000 cells.
+   * - Carrier lanes, eight
+     - The plain mapping gives 3,026 cells a lane (:doc:`lanes`, Size), near the estimate of 3,000, so the difference is the flow's mapping alone. A lane holds 856 flip-flops at order 3: the filter history (192), the multiplier and accumulator (135), the combs (168) and the 37-bit integrators of I and Q (228), among others.
+   * - Correlator and servo
+     - The estimate was for a plain cross-correlation. Findings R1 to R3 made it an energy-normalized correlation with a fractional-lag search through the cubic Farrow, a flat test and a servo with two gains. It needs four 40-bit accumulators, normalization to a 24-bit mantissa, 27-bit metrics, an 18 by 18 bit multiplier, a restoring divider with a 50-bit dividend and 32-bit delay, error and servo arithmetic. r01 counted about 11,500 cells.
+   * - Feedback capture
+     - Only the capture on both fb_clk edges, the held sample and the toggle handshake are in this unit. The arrival times are counted in the correlator.
+   * - Ring node and register file
+     - The read multiplexer covers every register, and ``OFFSET``, ``TRIM`` and ``NOMINAL`` of the eight carriers are 768 flip-flops. The ring node adds its 12-byte delay line and the held request of the crossing.
+   * - Through bus
+     - Exactly two stages of 145 flip-flops with no logic between them. The buffers of the run between the stages are placed by repair and are counted in the repair row.
+   * - Clocks and resets
+     - Three two-stage reset synchronizers and the txclk phase register. The 184 clock gates are counted in the units that they gate.
+   * - Clock tree
+     - Not in the plan. The tree clones each clock gate for every group of up to 24 flip-flops and gives each gate and group its leaf buffer, with pass, delay and tree buffers and the small fb_clk and ring_clk trees (:doc:`implementation`, Clocks).
+   * - Repair buffers
+     - Buffers added by the repair of slew, load, setup and hold at placement, after the clock tree and on the global routes, and the buffers at the ports.
+   * - SRAM pin and lane scan buffers
+     - The drivers beside the SRAM address and mask pins (R11), and one buffer on the scan path of each lane output register.
+   * - Tie cells
+     - Synthesis drives every constant from two tie cells, and the flow gives each tied pin a tie cell of its own. 80 of them hold the unused port 1 of the SRAMs.
+
+Repair resizes cells and keeps their names, so a unit's count changes from the synthesized to the final netlist only where repair removed a cell or a cell's loads changed its majority.
