@@ -208,7 +208,7 @@ global_connect
 
 # Legalize the trunk, then hold it there through every legalization below
 global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 for {set index 0} {$index < $count} {incr index} {
     [$block findInst core_clk_trunk_$index] setPlacementStatus FIRM
@@ -339,12 +339,99 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $resized clock inverters resized to $clock_inverter_cell"
 
+# Find the input pins that a net reaches through buffers, and the buffers on the way
+proc buffered_loads {net} {
+    set loads {}
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $loads $buffers]
+}
+
+# Rebuild the released core reset's distribution as a tree of the clock tree's shape. The
+# buffering by gain after placement ran from the synchronizer across about 2 mm to the
+# lanes in chains of up to 14 buffers, and missed recovery at ss by 0.97 ns. The widest
+# net within a few cells of the synchronizer, behind its test bypass, is the one rebuilt.
+set reset_net ""
+set reset_loads {}
+set frontier {}
+foreach inst [$block getInsts] {
+    if {[string first "u_core_rst.stage_q\[1\]" [string map {\\ {}} [$inst getName]]] == 0} {
+        lappend frontier [[$inst findITerm Q] getNet]
+    }
+}
+for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+        set loads [lindex [buffered_loads $net] 0]
+        if {[llength $loads] > [llength $reset_loads]} {
+            set reset_net $net
+            set reset_loads $loads
+        }
+        foreach iterm $loads {
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+            }
+        }
+    }
+    set frontier [lsort -unique $next]
+}
+if {$reset_net eq ""} { error "cts: no released core reset found behind u_core_rst.stage_q\[1\]" }
+set removed 0
+foreach buffer [lindex [buffered_loads $reset_net] 1] {
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$buffer getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} { odb::dbNet_destroy $output }
+    incr removed
+}
+foreach iterm $reset_loads {
+    if {[$iterm getNet] ne $reset_net} {
+        $iterm disconnect
+        $iterm connect $reset_net
+    }
+}
+puts "cts: released core reset [$reset_net getName], [llength $reset_loads] loads, $removed buffers removed"
+
+set reset_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set reset_leaf [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set reset_driver [lindex [lmap pin [$reset_net getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0]
+lassign [$reset_driver getLocation] x y
+set reset_root [[[drive_pins $reset_buffer core_rst_root $reset_net {} $x $y] findITerm X] getNet]
+set reset_leaves {}
+set index 0
+foreach group [split_pins $reset_loads $leaf_cluster_size [microns $leaf_cluster_span]] {
+    lassign [pins_median $group] x y
+    lappend reset_leaves [[drive_pins $reset_leaf core_rst_leaf_[incr index] $reset_root $group $x $y] findITerm A]
+}
+set clock_master $tree_master
+set tree_master $reset_buffer
+build_node $reset_leaves $clock_tree_levels $reset_root core_rst_tree [expr {([$core xMin] + [$core xMax]) / 2}] $centre_y
+set tree_master $clock_master
+foreach net [$block getNets] {
+    if {[string match core_rst_* [$net getName]]} { $net setSigType SIGNAL }
+}
+puts "cts: released core reset rebuilt with $index leaf buffers"
+global_connect
+
 # Build small trees for the feedback and ring clocks
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 set tree_nets [list [[[$block findBTerm fb_clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]]
 set_routing_layers -clock $min_clock_layer-$max_routing_layer
-set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
@@ -359,6 +446,24 @@ create_ndr -name trunk_double -spacing {*2} -width {*2}
 foreach net $trunk_nets {
     assign_ndr -ndr trunk_double -net [$net getName]
 }
+
+# Space the tree's upper wires, which run up to a millimetre between levels, at twice the
+# pitch. At the maximum extraction their coupling made each level's load up to 0.36 pF and
+# its delay up to 0.71 ns at ss.
+create_ndr -name tree_spaced -spacing {*2}
+set spaced 0
+foreach inst [$block getInsts] {
+    if {![string match core_clk_tree_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match core_clk_tree_* [[$iterm getInst] getName]]} {
+            assign_ndr -ndr tree_spaced -net [$output getName]
+            incr spaced
+            break
+        }
+    }
+}
+puts "cts: $spaced upper tree nets at twice the spacing"
 
 # Legalize the clock buffers
 detailed_placement

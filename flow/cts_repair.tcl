@@ -21,7 +21,7 @@ repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 
 # Legalize the new and resized cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

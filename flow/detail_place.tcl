@@ -110,7 +110,7 @@ puts "detail_place: $inserted SRAM address and mask drivers inserted"
 repair_design -buffer_gain 4.0
 
 # Legalize, keeping tie cells clear of their neighbours to avoid npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

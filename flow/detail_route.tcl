@@ -18,9 +18,9 @@ detailed_route \
     -output_drc $::env(REPORTS)/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Repair what the routed wires still break of the antenna rules, and route again. Each
-# round reroutes only around the diodes, so a few iterations serve, and violations that
-# the first routing left are not chased again.
-set antenna_route_end_iteration 4
+# round reroutes only around the diodes. Four iterations left 9 violations in the second
+# whole run, so the router gets enough to end clean.
+set antenna_route_end_iteration 10
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 10
     detailed_route \

@@ -35,7 +35,7 @@ report_worst_slack -min
 
 # Repair slew and load on the routed lengths, then route the nets that changed.
 # Long clock-gate enables and reset trees miss the slew limit only once routed.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin -verbose
 global_route -start_incremental
 legalize_new_cells
@@ -53,6 +53,14 @@ check_placement -verbose
 # Repair antennas on the global routes, with margin, so that detailed routing meets the
 # rule in one pass. Diodes added after detailed routing cost another routing of the block.
 repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
+# Repair slew and load again, since every diode loads its net
+estimate_parasitics -global_routing
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin -verbose
+global_route -start_incremental
+legalize_new_cells
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_antennas.rpt
 check_placement -verbose
 
 # Report the routes that cross an SRAM. The SRAMs obstruct met1 to met3 almost edge to

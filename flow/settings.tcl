@@ -28,6 +28,10 @@ set place_timing_overflow {60 40 25}
 set place_routability_driven 1
 set place_routability_max_density 0.60
 
+# Cells kept a site clear of their neighbours at every legalization. Each breaks npc.2
+# beside some cells: conb_1 beside o21ai_0 or and3_1, and o21ai_0 beside and2_0.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
+
 # Scan
 set core_chains 6
 set scan_chains 8
@@ -39,24 +43,29 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_buffer_spacing 1000.0
 set trunk_top_inset 5.0
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_tree_levels {{2 1} {4 1} {4 1} {0 12}}
+set clock_tree_levels {{2 1} {4 1} {8 1} {0 6}}
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_pass_buffer sky130_fd_sc_hd__clkbuf_2
 set leaf_cluster_size 24
 set leaf_cluster_span 180.0
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
-set clock_delay_stage 0.40
+set clock_delay_stage 0.25
 set clock_inverter_cell sky130_fd_sc_hd__clkinv_4
 set clock_balance_percentile 90
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 30
-set clock_cluster_diameter 80
+set clock_cluster_size 12
+set clock_cluster_diameter 50
 set min_clock_layer met3
-set clock_wire_layer met3
 
 # Timing repair
+# Slow-corner wire scales against sign-off's maximum extraction (runs/r13): capacitance
+# and resistance of the global-route estimate, capacitance of the placement estimate, and
+# sign-off's cut resistances (kohm) where the platform's are lower
+set rc_scale_routed {1.15 2.0}
+set rc_scale_placed 1.40
+set slow_via_resistance {via3 3.41e-3 via4 0.38e-3}
 set setup_repair_margin 0.0
 set hold_repair_margin 0.15
 set design_repair_margin 20
@@ -68,5 +77,5 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set route_congestion_iterations 50
 set sram_route_inset 14.0
 set route_end_iteration 30
-set antenna_ratio_margin 30
-set antenna_rounds 1
+set antenna_ratio_margin 50
+set antenna_rounds 2
