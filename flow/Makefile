@@ -104,21 +104,26 @@ $(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(TIMED) ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
 $(eval $(call stage,6_final,5_2_route,final))
 
-# Hand-off views: netlist, abstract, parasitics, constraints, Liberty by corner and GDS
+# Hand-off views: netlists, abstract, then parasitics, Liberty and constraints by corner
 VIEWS = $(BUILD_DIR)/views
-LIBERTY_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
 export VIEWS_DIR = $(VIEWS)
 
-$(VIEWS)/cleburne_sla.spef: $(BUILD_DIR)/6_final.odb $(FLOW)/views.tcl $(COMMON) $(TIMED)
+$(VIEWS)/cleburne_sla.lef $(VIEWS)/cleburne_sla.v $(VIEWS)/cleburne_sla.pg.v &: $(BUILD_DIR)/6_final.odb $(FLOW)/views.tcl $(COMMON)
 	mkdir -p $(VIEWS) $(LOGS)
 	INPUT_DB=$< $(OPENROAD) -log $(LOGS)/6_views.log $(FLOW)/views.tcl
 
-$(VIEWS)/cleburne_sla.%.sdc: $(BUILD_DIR)/6_final.odb $(FLOW)/views_sdc.tcl $(COMMON) $(SDC_FILES)
+# Each corner's parasitics and Liberty come from one session with that corner's library alone
+$(VIEWS)/cleburne_sla_%.spef $(VIEWS)/cleburne_sla_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW)/views_liberty.tcl $(FLOW)/settings.tcl $(SDC_FILES) | $(KIT_FILES)
 	mkdir -p $(VIEWS) $(LOGS)
-	MODE=$* INPUT_DB=$< $(OPENROAD) -log $(LOGS)/6_sdc_$*.log $(FLOW)/views_sdc.tcl
+	CORNER=$* INPUT_DB=$< $(OPENROAD) -log $(LOGS)/6_liberty_$*.log $(FLOW)/views_liberty.tcl
 
-$(VIEWS)/cleburne_sla_%.lib: $(VIEWS)/cleburne_sla.spef $(FLOW)/views_liberty.tcl
-	CORNER=$* INPUT_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -log $(LOGS)/6_liberty_$*.log $(FLOW)/views_liberty.tcl
+define mode_sdc
+$(VIEWS)/cleburne_sla_$(1)_%.sdc: $(VIEWS)/cleburne_sla_%.spef $(FLOW)/views_sdc.tcl $(FLOW)/settings.tcl $(SDC_FILES)
+	MODE=$(1) CORNER=$$* INPUT_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -log $(LOGS)/6_sdc_$(1)_$$*.log $(FLOW)/views_sdc.tcl
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc,$(mode))))
 
 # Stream the GDS with KLayout. The technology file names the LEFs relative to the DEF's
 # folder, since KLayout looks for them there and streams without vias if it misses them.
@@ -137,7 +142,9 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(KLAYOUT_TECH)
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 	@test -s $@
 
-views: $(VIEWS)/cleburne_sla.spef $(VIEWS)/cleburne_sla.func.sdc $(VIEWS)/cleburne_sla.shift.sdc $(foreach corner,$(LIBERTY_CORNERS),$(VIEWS)/cleburne_sla_$(corner).lib) $(BUILD_DIR)/6_final.gds
+views: $(VIEWS)/cleburne_sla.lef $(BUILD_DIR)/6_final.gds \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cleburne_sla_$(corner).spef $(VIEWS)/cleburne_sla_$(corner).lib \
+           $(foreach mode,$(VIEW_MODES),$(VIEWS)/cleburne_sla_$(mode)_$(corner).sdc))
 
 # Timing at ss and ff after placement, in each mode
 $(REPORTS)/3_timing_%.txt: $(BUILD_DIR)/3_3_place.odb $(FLOW)/timing.tcl $(COMMON) $(TIMED)
