@@ -51,7 +51,9 @@ early: global
 # Sign-off: every stage and view, the whole signoff run, then the project's own checks.
 # Each part runs even when one before it fails, and the target fails if any did.
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
-SPEF := $(FLOW_BUILD)/views/cleburne_sla.spef
+SPEF_ss := $(FLOW_BUILD)/views/cleburne_sla_ss_100C_1v60.spef
+SPEF_tt := $(FLOW_BUILD)/views/cleburne_sla_tt_025C_1v80.spef
+SPEF_ff := $(FLOW_BUILD)/views/cleburne_sla_ff_n40C_1v95.spef
 SCRIPTS_BUILD := build/scripts
 
 signoff: views
@@ -68,21 +70,21 @@ signoff-run:
 own-checks: clock-tree lane-skew scan-shift fourstate
 	$(MAKE) -C flow check CHECK_STAGE=3_3_place
 
-# Insertion delay and skew of core_clk over every sink, one corner a session
+# Insertion delay and skew of core_clk over every sink, one corner a session, each on its own parasitics
 clock-tree:
 	mkdir -p $(SCRIPTS_BUILD)
-	status=0; for corner in ss tt ff; do \
-	    scripts/clock_tree_report.tcl --corner $$corner --db $(FINAL_DB) --spef $(SPEF) \
-	        --out $(SCRIPTS_BUILD)/clock_tree_$$corner.txt || status=1; \
-	done; exit $$status
+	status=0; \
+	$(foreach corner,ss tt ff,scripts/clock_tree_report.tcl --corner $(corner) --db $(FINAL_DB) --spef $(SPEF_$(corner)) \
+	    --out $(SCRIPTS_BUILD)/clock_tree_$(corner).txt || status=1;) \
+	exit $$status
 
-# Each lane data pin's offset from its txclk at the pins
+# Each lane data pin's offset from its txclk at the pins, each corner on its own parasitics
 lane-skew:
 	mkdir -p $(SCRIPTS_BUILD)
-	status=0; for corner in ss ff; do \
-	    scripts/lane_skew_report.tcl --corner $$corner --db $(FINAL_DB) --spef $(SPEF) \
-	        --out $(SCRIPTS_BUILD)/lane_skew_$$corner.txt || status=1; \
-	done; exit $$status
+	status=0; \
+	$(foreach corner,ss ff,scripts/lane_skew_report.tcl --corner $(corner) --db $(FINAL_DB) --spef $(SPEF_$(corner)) \
+	    --out $(SCRIPTS_BUILD)/lane_skew_$(corner).txt || status=1;) \
+	exit $$status
 
 # Shift a pattern through every scan chain of the final netlist, and once through a broken chain
 scan-shift:
@@ -91,13 +93,13 @@ scan-shift:
 # The report scripts must fail on bad inputs
 own-checks-fail:
 	mkdir -p $(SCRIPTS_BUILD)
-	! scripts/clock_tree_report.tcl --corner ss --db $(FINAL_DB) --spef $(SPEF) --max-skew 0.001 --out $(SCRIPTS_BUILD)/bad_skew.txt
+	! scripts/clock_tree_report.tcl --corner ss --db $(FINAL_DB) --spef $(SPEF_ss) --max-skew 0.001 --out $(SCRIPTS_BUILD)/bad_skew.txt
 	grep -q 'skew .* exceeds 0.001 ns' $(SCRIPTS_BUILD)/bad_skew.txt
-	! scripts/clock_tree_report.tcl --corner ss --db $(FINAL_DB) --spef $(SPEF) --extra-sdc tests/cases/clock_ideal.sdc --out $(SCRIPTS_BUILD)/bad_ideal.txt
+	! scripts/clock_tree_report.tcl --corner ss --db $(FINAL_DB) --spef $(SPEF_ss) --extra-sdc tests/cases/clock_ideal.sdc --out $(SCRIPTS_BUILD)/bad_ideal.txt
 	grep -q 'core_clk is ideal' $(SCRIPTS_BUILD)/bad_ideal.txt
-	! scripts/clock_tree_report.tcl --corner ss --db $(FINAL_DB) --spef $(SPEF) --extra-sdc tests/cases/clock_slew_tight.sdc --out $(SCRIPTS_BUILD)/bad_slew.txt
+	! scripts/clock_tree_report.tcl --corner ss --db $(FINAL_DB) --spef $(SPEF_ss) --extra-sdc tests/cases/clock_slew_tight.sdc --out $(SCRIPTS_BUILD)/bad_slew.txt
 	grep -q 'clock transition limit' $(SCRIPTS_BUILD)/bad_slew.txt
-	! scripts/lane_skew_report.tcl --corner ss --db $(FINAL_DB) --spef $(SPEF) --max-offset 0.001 --out $(SCRIPTS_BUILD)/bad_offset.txt
+	! scripts/lane_skew_report.tcl --corner ss --db $(FINAL_DB) --spef $(SPEF_ss) --max-offset 0.001 --out $(SCRIPTS_BUILD)/bad_offset.txt
 	grep -q 'over 0.001 ns' $(SCRIPTS_BUILD)/bad_offset.txt
 
 clean:
