@@ -126,3 +126,13 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      - 8 router markers, 4 DRC markers (sign-off)
      - 1.28 mm2 routed, 58.6% with the macros
      - r11_signoff_second.rst
+   * - r12
+     - 8d47399
+     - hand-off views of r11's final layout, read back once
+     - -0.731 at the through-bus inputs (block's own view, ss)
+     -
+     -
+     -
+     -
+     -
+     - r12_views_readback.rst
