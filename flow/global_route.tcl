@@ -41,9 +41,12 @@ global_route -start_incremental
 legalize_new_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt
 
-# Repair setup, then hold, on global-route parasitics
+# Repair setup, then hold, on global-route parasitics. The setup repair is bounded: on
+# r13's first global routing it held on one correlator endpoint for over 275 iterations of
+# about 4 s each, inserting and removing the same buffers, and never reached the others.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
+set route_setup_iterations 200
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -max_iterations $route_setup_iterations -verbose
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 global_route -start_incremental
 legalize_new_cells
@@ -53,14 +56,6 @@ check_placement -verbose
 # Repair antennas on the global routes, with margin, so that detailed routing meets the
 # rule in one pass. Diodes added after detailed routing cost another routing of the block.
 repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
-check_placement -verbose
-
-# Repair slew and load again, since every diode loads its net
-estimate_parasitics -global_routing
-repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin -verbose
-global_route -start_incremental
-legalize_new_cells
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_antennas.rpt
 check_placement -verbose
 
 # Report the routes that cross an SRAM. The SRAMs obstruct met1 to met3 almost edge to
