@@ -9,60 +9,88 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extract the routed wires with the platform's rules, as the views do, and give the
-# result to both corners. Extracted in the session alone, the slow corner kept no wire
-# parasitics and read 3.4 ns better than sign-off.
-define_process_corner -ext_model_index 0 nominal
-proc extract_routed {name} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-    write_spef $::env(REPORTS)/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(REPORTS)/$name.spef
+# Extract each corner with the PDK's rules and cut resistances (ohms), as sign-off does.
+# extract_parasitics rewrites every wire it measures, and the router of this OpenROAD
+# reads a turn into an extended point of such a wire as one diagonal segment (DRT-1010).
+# Each wire is therefore copied before extraction and put back afterwards, and the
+# technology's own cut resistances are restored.
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+set extraction_rules {slow max fast min}
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+    global block tech cut_resistances extraction_rules
+    set copies {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        lappend copies $net $copy
+    }
+    set original {}
+    foreach {layer ohms} $cut_resistances {
+        set cut [$tech findLayer $layer]
+        dict set original $layer [$cut getResistance]
+        $cut setResistance $ohms
+    }
+
+    foreach {corner rules} $extraction_rules {
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::env(REPORTS)/${name}_$corner.spef
+        read_spef -corner $corner $::env(REPORTS)/${name}_$corner.spef
+    }
+
+    dict for {layer ohms} $original {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    foreach {net copy} $copies {
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
     }
 }
-extract_routed 5_3_eco_before
 
-puts "eco: before"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+proc report_corners {stage} {
+    foreach corner {slow fast} {
+        puts [format "eco: %s %s setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f" $stage $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    }
+    report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS)/5_3_eco_${stage}_drv.rpt
+}
 
-# Note each cell's master and the net on each of its pins, so that new, resized and
-# reconnected cells can be told apart. Repair also swaps the inputs of unchanged cells and
-# moves loads to clones, and the wires of those nets then end at the wrong pins (DRT-1010).
-proc connections {inst} {
-    set pins [[$inst getMaster] getName]
+extract_corners 5_3_eco_before
+report_corners before
+
+# Note each cell's master, pins and place, so that new, resized, reconnected and moved
+# cells can be told apart. Timing repair also swaps the inputs of cells it keeps.
+proc cell_state {inst} {
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName]=[$net getName] }
+        if {$net ne "NULL"} { lappend state [[$iterm getMTerm] getName]=[$net getName] }
     }
-    return $pins
+    return $state
 }
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [connections $inst]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repair slew and load, then setup at ss and hold at both corners, on the extracted wires
 global_route -start_incremental
-repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin -verbose
-repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 set eco_hold_margin 0.05
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize the changed cells only. Every other cell is locked, so that its wires stay valid.
 set locked {}
-set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [connections $inst]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
@@ -70,9 +98,17 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [llength $changed] cells added, resized or reconnected"
 
-# Take up the wires of every net on a changed cell, and route those nets again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells added, resized, reconnected or moved"
+
+# Collect the nets on changed cells
 set nets [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -81,6 +117,21 @@ foreach inst $changed {
         dict set nets [$net getName] $net
     }
 }
+
+# Add the nets of pins that a new router session finds without an access point (DRT-1231
+# on the routed database). Their wires end on the pin away from the access points that
+# the session computes, so they are routed again from those points.
+set unreachable_pins {{u_fbuf.u_queue.g_carrier\[4\].dibits_q\[2\]$_DFF_PN0_/RESET_B}}
+foreach pin $unreachable_pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "eco: pin $pin not found"
+        continue
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+}
+
+# Take up their wires and route them again
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -99,11 +150,7 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS)/5_3_antennas.rpt
 
-puts "eco: after"
-extract_routed 5_3_eco_after
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+extract_corners 5_3_eco_after
+report_corners after
 
 write_db $::env(OUTPUT_DB)
