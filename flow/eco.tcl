@@ -142,12 +142,9 @@ global_route -end_incremental -allow_congestion
 detailed_route -or_seed 1 -droute_end_iter $eco_route_end_iteration \
     -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1
 
-# Repair what the new wires break of the antenna rules
-if {[check_antennas]} {
-    repair_antennas -ratio_margin 10
-    detailed_route -or_seed 1 -droute_end_iter $eco_route_end_iteration \
-        -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1
-}
+# List the antenna violations of the new wires without repairing them. After
+# repair_antennas, a second detailed routing in this session stops on DRT-0352, because
+# the incremental global routing above leaves its guides marked congested.
 check_antennas -report_file $::env(REPORTS)/5_3_antennas.rpt
 
 extract_corners 5_3_eco_after
