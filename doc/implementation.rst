@@ -198,7 +198,7 @@ Each stage reads the database of the stage before it and writes its own, so a ru
      - routes in detail with a fixed seed, then repairs any antenna left and reroutes, in up to two rounds of up to ten router iterations
    * - 5_3_eco
      - ``flow/eco.tcl``
-     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, and routes their nets again. It runs only as ``make -C flow eco`` for now, since its routing stops on DRT-1010 (runs/r11_signoff_second.rst), and 6_final reads 5_2_route
+     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, and routes their nets again. It extracts with sign-off's rules and puts the router's wires back after extraction, whose rewritten wires the router misread as diagonal (DRT-1010, runs/r14_eco_routing.rst). It runs only as ``make -C flow eco`` for now, since its routing of about 11,000 nets takes over an hour and its antenna round stops on DRT-0352, and 6_final reads 5_2_route
    * - 6_final
      - ``flow/final.tcl``
      - fills the rows and checks the supplies, antennas and routing

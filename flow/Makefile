@@ -100,7 +100,7 @@ $(eval $(call stage,4_2_repair,4_1_cts,cts_repair,$(TIMED)))
 $(eval $(call stage,5_1_grt,4_2_repair,global_route,$(TIMED)))
 $(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_CORES) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION),$(ROUTE_OPENROAD)))
 # The ECO stage is built on its own (make eco) and is not yet part of the main run: its
-# detailed routing stopped on DRT-1010 (non-orthogonal wires) in the second whole run.
+# routing of about 11,000 nets takes over an hour, and its antenna round stops on DRT-0352.
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(TIMED) ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
 $(eval $(call stage,6_final,5_2_route,final))
 

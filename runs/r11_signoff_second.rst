@@ -52,7 +52,7 @@ net45 is the tie of FB1's port 1, routed into the die margin beside the flush ed
 
     [ERROR DRT-1231] Pin u_fbuf.u_queue.g_carrier\[4\].dibits_q\[2\]$_DFF_PN0_/RESET_B does not have access point
 
-The cause of DRT-1010 in the ECO is not known. The final stage reads the routed database of the detailed-routing stage directly, and ``make -C flow eco`` is a target of its own until the stage routes cleanly. The trial of r09's database (the same script) stopped before routing and so did not show this.
+The cause of DRT-1010 in the ECO was not known in this run; runs/r14_eco_routing.rst found it later (extraction rewrites the stored wires). The final stage reads the routed database of the detailed-routing stage directly, and ``make -C flow eco`` is a target of its own until the stage routes cleanly. The trial of r09's database (the same script) stopped before routing and so did not show this.
 
 Own checks on the routed layout
 -------------------------------
@@ -161,4 +161,4 @@ Floorplan to scan 1 min, global placement 4 min, stitch and detailed placement 1
 Not done
 --------
 
-The ECO stage still stops in routing (DRT-1010, cause not known), and a plain second routing of the database stops on DRT-1231. Setup at ss is 0.31 ns worse than in r09. Its worst paths are the frame store's state logic into frame_ready and the correlator engine, whose registers still spread over about a millimetre. The recovery miss on the core reset tree is new. The clock-pin slew misses are on the fb_clk tree, which the tree builder still makes. None of these was rerun in this session.
+The ECO stage still stops in routing (DRT-1010, cause found later in runs/r14_eco_routing.rst), and a plain second routing of the database stops on DRT-1231. Setup at ss is 0.31 ns worse than in r09. Its worst paths are the frame store's state logic into frame_ready and the correlator engine, whose registers still spread over about a millimetre. The recovery miss on the core reset tree is new. The clock-pin slew misses are on the fb_clk tree, which the tree builder still makes. None of these was rerun in this session.
