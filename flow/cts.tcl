@@ -447,24 +447,6 @@ foreach net $trunk_nets {
     assign_ndr -ndr trunk_double -net [$net getName]
 }
 
-# Space the tree's upper wires, which run up to a millimetre between levels, at twice the
-# pitch. At the maximum extraction their coupling made each level's load up to 0.36 pF and
-# its delay up to 0.71 ns at ss.
-create_ndr -name tree_spaced -spacing {*2}
-set spaced 0
-foreach inst [$block getInsts] {
-    if {![string match core_clk_tree_* [$inst getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [string match core_clk_tree_* [[$iterm getInst] getName]]} {
-            assign_ndr -ndr tree_spaced -net [$output getName]
-            incr spaced
-            break
-        }
-    }
-}
-puts "cts: $spaced upper tree nets at twice the spacing"
-
 # Legalize the clock buffers
 detailed_placement
 
