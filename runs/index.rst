@@ -136,3 +136,23 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      -
      -
      - r12_views_readback.rst
+   * - r13
+     - c5eb299
+     - global routing, stopped in its antenna repair (GRT-0183 on a spaced tree net)
+     - -3.662 at global route, scaled estimate (-1.96 after the tree's repair)
+     - -256.3
+     - +0.12 (flow, after the tree's repair)
+     - 0
+     - not routed
+     -
+     - r13_flow_against_signoff.rst
+   * - r14
+     - 386c418
+     - ECO stage on r11's routed layout, routed to 0 violations, antenna round stopped (DRT-0352)
+     - -0.706 after repair, before routing (sign-off's extraction)
+     - -15.71
+     - +0.113 (ff)
+     -
+     - router 60,708 to 0 in nine iterations
+     -
+     - r14_eco_routing.rst

@@ -1,5 +1,5 @@
-r13: the flow's wire parasitics against sign-off's extraction
-==============================================================
+r13: the flow's wire parasitics against sign-off's extraction, and a run to global routing
+==========================================================================================
 
 The repair stages judged the block on wire estimates that were more optimistic than sign-off. On the final layout of the second whole run (r11, flow of 34c2780), the global-route estimate read -1.250 ns of setup at ss, TNS -152.8 ns, and the placement estimate -0.543 ns, TNS -2.5 ns, where sign-off read -1.884 ns, TNS -337.6 ns, so every repair stopped short. The comparison below was made in OpenROAD on that database with the flow's constraints, once with sign-off's ss SPEF (its maximum extraction) and once with each estimate, for the 20 worst endpoints of the sign-off reading. Cell delay is the sum of the data path's cell arcs, clock-to-output included, and wire delay the sum of its net arcs. The clock column is the launch clock's arrival less the capture clock's.
 
@@ -221,3 +221,61 @@ So the flow's slack is now no better than sign-off's on average at both stages, 
 Hold was compared once: the fast corner keeps the platform's values, and on this layout the flow read +0.139 ns at global route where sign-off's ff extraction read +0.113 ns. The flow's hold margin of 0.15 ns covers the 26 ps. No scale was set for the fast corner, and tt was not compared.
 
 The probes were run by hand in OpenROAD (``report_checks -format full_clock_expanded -fields input_pins`` on the same endpoints for each parasitics), and are not part of the flow.
+
+The run with these settings
+---------------------------
+
+The flow of abd25ca, with the global-route setup repair bounded in c5eb299, ran on the frozen RTL from the floorplan (8 threads, ``make -C flow final``). Besides the wire scales it rebuilt the released core reset as a tree, built core_clk with levels {2 1} {4 1} {8 1} {0 6}, a double-spacing rule on the 74 upper tree nets and 0.25 ns balancing steps, clustered fb_clk and ring_clk by 12 within 50 um, padded o21ai_0 like conb_1, and repaired antennas on the global routes with a margin of 50%. The run did not reach detailed routing. Its global routing stopped in the antenna repair::
+
+    [INFO GRT-0015] Inserted 8117 diodes.
+    [INFO GRT-0015] Inserted 3206 diodes.
+    [INFO GRT-0015] Inserted 1784 diodes.
+    [ERROR GRT-0183] Net core_clk_tree_1_1_4_1_5_net: heap underflow during 3D maze routing.
+
+The net is one of the upper tree nets that had been given the spacing rule, and the same error is known from the tree builder's own rules. 13b9d99 takes the rule off them. The trunk keeps its rule of double width and spacing, which routed in r11.
+
+A first attempt at the same global routing was stopped by hand after about 80 minutes: its setup repair held on one correlator endpoint (``u_corr.u_engine.horner_k_q[13]``) for over 300 iterations of about 4 s, inserting and restoring the same buffers at -2.76 ns, and never reached the other 658 endpoints. The second attempt bounded the repair (c5eb299) and also dropped a second repair of slew and load after the antenna diodes, which took 35 minutes a pass over every net on the global routes. The bound did not stop the repair at 200 moves; it ended by itself after about 440 iterations. The stages from the floorplan to the tree's repair were stamped again by hand before the second attempt, since only settings read by later stages had changed while they ran (the tree's levels, the global-route scales and the clock wires' placement value, which neither placement nor the placement repair reads).
+
+.. list-table:: Figures of the run (frozen RTL, slow corner unless named)
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - r13
+     - r11 at the same stage
+   * - clock tree, placement estimate
+     - core_clk insertion, skew at ss (own report)
+     - 3.143 to 3.433 ns, 0.290 ns
+     - 3.104 to 3.542 ns, 0.438 ns
+   * - clock tree, placement estimate
+     - at tt and ff
+     - 1.799 to 1.998 ns (0.199), 1.235 to 1.386 ns (0.151)
+     -
+   * - clock tree
+     - released core reset
+     - 9,173 loads, 505 gain buffers removed, 682 buf_8 leaves
+     - chains of up to 14 buffers
+   * - tree repair, placement estimate
+     - recovery at ss, removal at ff
+     - +5.194 ns, +0.304 ns
+     - -0.973 ns at ss in sign-off (routed)
+   * - tree repair, placement estimate
+     - setup WNS, TNS at ss
+     - -1.96 ns, -217.2 ns (469 endpoints)
+     - -1.11 ns on the platform's values
+   * - global route
+     - overflow
+     - 0 on every layer
+     - 0
+   * - global route, before repair
+     - setup WNS, TNS at ss
+     - -4.44 ns, -448.7 ns
+     - -2.83 ns, -283.4 ns on the platform's values
+   * - global route, after repair
+     - setup WNS, TNS at ss
+     - -3.662 ns, -256.3 ns (361 endpoints)
+     - -1.25 ns, -155.1 ns on the platform's values
+
+After the tree's repair the failing groups were the frame store into frame_ready (-1.965 ns) and into FB2's clock-gate enable (-1.731 ns, 12 endpoints), the correlator engine (-1.428 ns, 36) and its trim sum (-1.212 ns, 32), the store's own state (-1.167 ns, 123), the tick into the correlator (-0.962 ns), the admission into the frame-buffer SRAMs (-0.958 ns) and the 1PPS logic into the accumulator (-0.659 ns). The scheduler's carrier selects, which failed by 1.681 ns in r11's sign-off, no longer failed at this stage. The worst endpoint after the global-route repair was the correlator's multiplier operand ``u_mul.a_q``. Every one of these groups except FB2's enable is a path that runs/r15_rtl_setup_fixes.rst changes in the RTL, so the next whole run starts from the new RTL.
+
+The repair of slew and load on the global routes inserted 456 buffers, of which 20 on wires over the SRAMs found no site within the placer's normal reach and were legalized up to 451 um away with a wider reach. The antenna repair's margin of 50% inserted 13,107 diodes in three passes, more than r11's 10,814 in all. Not measured: the routed tree, fb_clk's clock-pin slew at tt, any sign-off figure of this layout.
