@@ -162,13 +162,15 @@ The offset, trim, modulation and head descriptor of carrier c are taken at cycle
 Arithmetic
 ~~~~~~~~~~
 
-The position is formed with one 32-bit adder in 19 steps, each 64-bit addition in two halves with the carry registered:
+The position is formed in 19 steps. The target has a subtractor of its own, and every later step uses one shared 32-bit adder, each 64-bit addition in two halves with the carry registered:
 
 #. target = sat32(offset - trim)
 #. adj = target when the carrier is not active, else adj + clamp(target - adj, -1747, 1747)
 #. W = ts + adj, then d = B - W, saturated to 40 bits when the carrier is not active. An active carrier's d is not saturated, and only its bits 46:0 enter the product, so its I wraps modulo 2^24.
 #. 75d = ((9d x 4) + d) x 2 + d, as shifts and additions
 #. I = bits 46:23 of 75d and mu = bits 22:7, since P = 75d x 2^9
+
+The target's subtractor takes the carrier's offset and trim through one-hot copies of the carrier number, one for each register bank.
 
 The stream timestamp and the applied adjustment of the eight carriers are kept in two banks that rotate by one carrier at each computation, so the carrier being computed is always in entry 0. Each bank is clocked only at a rotation or a load.
 

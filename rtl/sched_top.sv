@@ -54,6 +54,8 @@ module sched_top
 
     logic [4:0]       step_q;
     logic [2:0]       carrier_q;
+    logic [7:0]       offset_pick_q;
+    logic [7:0]       trim_pick_q;
     logic             active_q;
     logic             have_q;
     logic             sign_q;
@@ -86,6 +88,10 @@ module sched_top
     logic             load_adj;
     logic [31:0]      adj_next;
 
+    logic [31:0]      target_offset;
+    logic [31:0]      target_trim;
+    logic [32:0]      target;
+
     logic [31:0]      alu_a;
     logic [31:0]      alu_b;
     logic             alu_sub;
@@ -117,19 +123,25 @@ module sched_top
         .adj       (adj0)
     );
 
-    // 32-bit adder shared by every step
+    // target offset - trim, on its own subtractor
+    always_comb begin
+        target_offset = 32'd0;
+        target_trim   = 32'd0;
+        for (int c = 0; c < 8; c++) begin
+            target_offset = target_offset | ({32{offset_pick_q[c]}} & offset[c]);
+            target_trim   = target_trim | ({32{trim_pick_q[c]}} & trim[c]);
+        end
+    end
+
+    assign target = {target_offset[31], target_offset} - {target_trim[31], target_trim};
+
+    // 32-bit adder shared by the other steps
     always_comb begin
         alu_a     = 32'd0;
         alu_b     = 32'd0;
         alu_sub   = 1'b0;
         alu_chain = 1'b0;
         case (step_q)
-            // target offset - trim
-            5'd3: begin
-                alu_a   = offset[carrier_q];
-                alu_b   = trim[carrier_q];
-                alu_sub = 1'b1;
-            end
             // target - adj, then adj + slew step
             5'd5: begin
                 alu_a   = m_low_q;
@@ -281,6 +293,21 @@ module sched_top
         end
     end
 
+    // The offset and the trim multiplexers each take a one-hot copy of the
+    // carrier number, placed beside the register banks, in place of the binary
+    // carrier_q and its buffer tree across the die. Both are kept, because flat
+    // synthesis would otherwise merge the two equal registers into one.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_pick_q <= 8'd1;
+            trim_pick_q   <= 8'd1;
+        end else if (compute_start) begin
+            offset_pick_q <= 8'd1 << compute_carrier;
+            trim_pick_q   <= 8'd1 << compute_carrier;
+        end
+    end
+
     // arithmetic registers, clocked only while a step runs
     clk_gate u_gate (
         .clk     (clk),
@@ -296,7 +323,11 @@ module sched_top
             base_high_q <= 32'd0;
         end else begin
             case (step_q)
-                5'd3, 5'd5: begin
+                5'd3: begin
+                    w_low_q <= target[31:0];
+                    sign_q  <= target[32];
+                end
+                5'd5: begin
                     w_low_q <= alu_r;
                     sign_q  <= alu_sign;
                 end
