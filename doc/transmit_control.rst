@@ -170,7 +170,7 @@ The position is formed in 19 steps. The target has a subtractor of its own, and 
 #. 75d = ((9d x 4) + d) x 2 + d, as shifts and additions
 #. I = bits 46:23 of 75d and mu = bits 22:7, since P = 75d x 2^9
 
-The target's subtractor takes the carrier's offset and trim through one-hot copies of the carrier number, one for each register bank.
+The target's subtractor takes the carrier's offset and trim through one-hot copies of the carrier number, one for each register bank. The shared adder's operands are selected by one-hot registers decoded from the next step, so the wide operand multiplexers see registered selects and no decoder or carrier-number buffer tree in front of the adder.
 
 The stream timestamp and the applied adjustment of the eight carriers are kept in two banks that rotate by one carrier at each computation, so the carrier being computed is always in entry 0. Each bank is clocked only at a rotation or a load.
 

@@ -52,10 +52,39 @@ module sched_top
     localparam logic [1:0] OP_START = 2'd1;
     localparam logic [1:0] OP_RUN   = 2'd2;
 
+    // ALU operands
+    localparam int A_M_LOW     = 0;
+    localparam int A_ADJ       = 1;
+    localparam int A_TS_LOW    = 2;
+    localparam int A_TS_HIGH   = 3;
+    localparam int A_BASE_LOW  = 4;
+    localparam int A_BASE_HIGH = 5;
+    localparam int A_W8_LOW    = 6;
+    localparam int A_W8_HIGH   = 7;
+    localparam int A_M4_LOW    = 8;
+    localparam int A_M4_HIGH   = 9;
+    localparam int A_M2_LOW    = 10;
+    localparam int A_M2_HIGH   = 11;
+    localparam int A_TIME_LOW  = 12;
+    localparam int A_TIME_HIGH = 13;
+
+    localparam int B_ADJ       = 0;
+    localparam int B_W_LOW     = 1;
+    localparam int B_ADJ_SIGN  = 2;
+    localparam int B_W_HIGH    = 3;
+    localparam int B_SPAN_LOW  = 4;
+    localparam int B_SPAN_HIGH = 5;
+    localparam int B_GROUP     = 6;
+
     logic [4:0]       step_q;
+    logic [4:0]       step_next;
     logic [2:0]       carrier_q;
     logic [7:0]       offset_pick_q;
     logic [7:0]       trim_pick_q;
+    logic [13:0]      a_pick_q;
+    logic [6:0]       b_pick_q;
+    logic             sub_q;
+    logic             chain_q;
     logic             active_q;
     logic             have_q;
     logic             sign_q;
@@ -136,94 +165,31 @@ module sched_top
     assign target = {target_offset[31], target_offset} - {target_trim[31], target_trim};
 
     // 32-bit adder shared by the other steps
-    always_comb begin
-        alu_a     = 32'd0;
-        alu_b     = 32'd0;
-        alu_sub   = 1'b0;
-        alu_chain = 1'b0;
-        case (step_q)
-            // target - adj, then adj + slew step
-            5'd5: begin
-                alu_a   = m_low_q;
-                alu_b   = adj0;
-                alu_sub = 1'b1;
-            end
-            5'd7: begin
-                alu_a = adj0;
-                alu_b = w_low_q;
-            end
-            // ts + adj
-            5'd8: begin
-                alu_a = ts0[31:0];
-                alu_b = adj0;
-            end
-            5'd9: begin
-                alu_a     = ts0[63:32];
-                alu_b     = {32{adj0[31]}};
-                alu_chain = 1'b1;
-            end
-            // d = base + G - ts - adj
-            5'd10: begin
-                alu_a   = base_low_q;
-                alu_b   = w_low_q;
-                alu_sub = 1'b1;
-            end
-            5'd11: begin
-                alu_a     = base_high_q;
-                alu_b     = w_high_q;
-                alu_sub   = 1'b1;
-                alu_chain = 1'b1;
-            end
-            // times 75 = ((9 * 4) + 1) * 2 + 1
-            5'd13: begin
-                alu_a = {w_low_q[28:0], 3'd0};
-                alu_b = w_low_q;
-            end
-            5'd14: begin
-                alu_a     = {w_high_q[28:0], w_low_q[31:29]};
-                alu_b     = w_high_q;
-                alu_chain = 1'b1;
-            end
-            5'd15: begin
-                alu_a = {m_low_q[29:0], 2'd0};
-                alu_b = w_low_q;
-            end
-            5'd16: begin
-                alu_a     = {17'd0, m_high_q[12:0], shift_q};
-                alu_b     = w_high_q;
-                alu_chain = 1'b1;
-            end
-            5'd17: begin
-                alu_a = {m_low_q[30:0], 1'b0};
-                alu_b = w_low_q;
-            end
-            5'd18: begin
-                alu_a     = {17'd0, m_high_q[13:0], shift_q[0]};
-                alu_b     = w_high_q;
-                alu_chain = 1'b1;
-            end
-            // predicted time of the tick after next, tick_time + 2 * span + G
-            5'd20: begin
-                alu_a = tick_time[31:0];
-                alu_b = {tick_span[30:0], 1'b0};
-            end
-            5'd21: begin
-                alu_a     = tick_time[63:32];
-                alu_b     = {31'd0, tick_span[31]};
-                alu_chain = 1'b1;
-            end
-            5'd22: begin
-                alu_a = base_low_q;
-                alu_b = GROUP_DELAY;
-            end
-            5'd23: begin
-                alu_a     = base_high_q;
-                alu_chain = 1'b1;
-            end
-            default: begin
-            end
-        endcase
-    end
+    assign alu_a = ({32{a_pick_q[A_M_LOW]}} & m_low_q)
+                 | ({32{a_pick_q[A_ADJ]}} & adj0)
+                 | ({32{a_pick_q[A_TS_LOW]}} & ts0[31:0])
+                 | ({32{a_pick_q[A_TS_HIGH]}} & ts0[63:32])
+                 | ({32{a_pick_q[A_BASE_LOW]}} & base_low_q)
+                 | ({32{a_pick_q[A_BASE_HIGH]}} & base_high_q)
+                 | ({32{a_pick_q[A_W8_LOW]}} & {w_low_q[28:0], 3'd0})
+                 | ({32{a_pick_q[A_W8_HIGH]}} & {w_high_q[28:0], w_low_q[31:29]})
+                 | ({32{a_pick_q[A_M4_LOW]}} & {m_low_q[29:0], 2'd0})
+                 | ({32{a_pick_q[A_M4_HIGH]}} & {17'd0, m_high_q[12:0], shift_q})
+                 | ({32{a_pick_q[A_M2_LOW]}} & {m_low_q[30:0], 1'b0})
+                 | ({32{a_pick_q[A_M2_HIGH]}} & {17'd0, m_high_q[13:0], shift_q[0]})
+                 | ({32{a_pick_q[A_TIME_LOW]}} & tick_time[31:0])
+                 | ({32{a_pick_q[A_TIME_HIGH]}} & tick_time[63:32]);
+
+    assign alu_b = ({32{b_pick_q[B_ADJ]}} & adj0)
+                 | ({32{b_pick_q[B_W_LOW]}} & w_low_q)
+                 | ({32{b_pick_q[B_ADJ_SIGN]}} & {32{adj0[31]}})
+                 | ({32{b_pick_q[B_W_HIGH]}} & w_high_q)
+                 | ({32{b_pick_q[B_SPAN_LOW]}} & {tick_span[30:0], 1'b0})
+                 | ({32{b_pick_q[B_SPAN_HIGH]}} & {31'd0, tick_span[31]})
+                 | ({32{b_pick_q[B_GROUP]}} & GROUP_DELAY);
+
+    assign alu_sub   = sub_q;
+    assign alu_chain = chain_q;
 
     assign alu_sum   = {1'b0, alu_a} + {1'b0, alu_b ^ {32{alu_sub}}} + {32'd0, alu_chain ? carry_q : alu_sub};
     assign alu_r     = alu_sum[31:0];
@@ -248,6 +214,34 @@ module sched_top
     assign fits_40  = (w_high_q[31:7] == {25{w_high_q[7]}});
 
     // step sequence
+    always_comb begin
+        step_next = step_q;
+        if (compute_start) begin
+            step_next = 5'd1;
+        end else if (base_start) begin
+            step_next = 5'd20;
+        end else begin
+            case (step_q)
+                5'd0: begin
+                end
+                5'd1: begin
+                    step_next = active_q ? 5'd3 : 5'd2;
+                end
+                5'd2: begin
+                    if (desc_ack) begin
+                        step_next = 5'd3;
+                    end
+                end
+                5'd19, 5'd23: begin
+                    step_next = 5'd0;
+                end
+                default: begin
+                    step_next = step_q + 5'd1;
+                end
+            endcase
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_q     <= 5'd0;
@@ -256,39 +250,14 @@ module sched_top
             have_q     <= 1'b0;
             desc_req_q <= 1'b0;
         end else begin
-            desc_req_q <= 1'b0;
+            step_q     <= step_next;
+            desc_req_q <= !compute_start && !base_start && (step_q == 5'd1) && !active_q;
             if (compute_start) begin
                 carrier_q <= compute_carrier;
                 active_q  <= (state_q[compute_carrier] == ACTIVE);
                 have_q    <= 1'b1;
-                step_q    <= 5'd1;
-            end else if (base_start) begin
-                step_q <= 5'd20;
-            end else begin
-                case (step_q)
-                    5'd0: begin
-                    end
-                    5'd1: begin
-                        if (active_q) begin
-                            step_q <= 5'd3;
-                        end else begin
-                            desc_req_q <= 1'b1;
-                            step_q     <= 5'd2;
-                        end
-                    end
-                    5'd2: begin
-                        if (desc_ack) begin
-                            have_q <= desc_valid;
-                            step_q <= 5'd3;
-                        end
-                    end
-                    5'd19, 5'd23: begin
-                        step_q <= 5'd0;
-                    end
-                    default: begin
-                        step_q <= step_q + 5'd1;
-                    end
-                endcase
+            end else if (!base_start && (step_q == 5'd2) && desc_ack) begin
+                have_q <= desc_valid;
             end
         end
     end
@@ -305,6 +274,104 @@ module sched_top
         end else if (compute_start) begin
             offset_pick_q <= 8'd1 << compute_carrier;
             trim_pick_q   <= 8'd1 << compute_carrier;
+        end
+    end
+
+    // Decode the ALU operands from the next step, so that the wide operand
+    // multiplexers take registered one-hot selects instead of a decode of step_q.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_pick_q <= '0;
+            b_pick_q <= '0;
+            sub_q    <= 1'b0;
+            chain_q  <= 1'b0;
+        end else begin
+            a_pick_q <= '0;
+            b_pick_q <= '0;
+            sub_q    <= 1'b0;
+            chain_q  <= 1'b0;
+            case (step_next)
+                // target - adj, then adj + slew step
+                5'd5: begin
+                    a_pick_q[A_M_LOW] <= 1'b1;
+                    b_pick_q[B_ADJ]   <= 1'b1;
+                    sub_q             <= 1'b1;
+                end
+                5'd7: begin
+                    a_pick_q[A_ADJ]   <= 1'b1;
+                    b_pick_q[B_W_LOW] <= 1'b1;
+                end
+                // ts + adj
+                5'd8: begin
+                    a_pick_q[A_TS_LOW] <= 1'b1;
+                    b_pick_q[B_ADJ]    <= 1'b1;
+                end
+                5'd9: begin
+                    a_pick_q[A_TS_HIGH]  <= 1'b1;
+                    b_pick_q[B_ADJ_SIGN] <= 1'b1;
+                    chain_q              <= 1'b1;
+                end
+                // d = base + G - ts - adj
+                5'd10: begin
+                    a_pick_q[A_BASE_LOW] <= 1'b1;
+                    b_pick_q[B_W_LOW]    <= 1'b1;
+                    sub_q                <= 1'b1;
+                end
+                5'd11: begin
+                    a_pick_q[A_BASE_HIGH] <= 1'b1;
+                    b_pick_q[B_W_HIGH]    <= 1'b1;
+                    sub_q                 <= 1'b1;
+                    chain_q               <= 1'b1;
+                end
+                // times 75 = ((9 * 4) + 1) * 2 + 1
+                5'd13: begin
+                    a_pick_q[A_W8_LOW] <= 1'b1;
+                    b_pick_q[B_W_LOW]  <= 1'b1;
+                end
+                5'd14: begin
+                    a_pick_q[A_W8_HIGH] <= 1'b1;
+                    b_pick_q[B_W_HIGH]  <= 1'b1;
+                    chain_q             <= 1'b1;
+                end
+                5'd15: begin
+                    a_pick_q[A_M4_LOW] <= 1'b1;
+                    b_pick_q[B_W_LOW]  <= 1'b1;
+                end
+                5'd16: begin
+                    a_pick_q[A_M4_HIGH] <= 1'b1;
+                    b_pick_q[B_W_HIGH]  <= 1'b1;
+                    chain_q             <= 1'b1;
+                end
+                5'd17: begin
+                    a_pick_q[A_M2_LOW] <= 1'b1;
+                    b_pick_q[B_W_LOW]  <= 1'b1;
+                end
+                5'd18: begin
+                    a_pick_q[A_M2_HIGH] <= 1'b1;
+                    b_pick_q[B_W_HIGH]  <= 1'b1;
+                    chain_q             <= 1'b1;
+                end
+                // predicted time of the tick after next, tick_time + 2 * span + G
+                5'd20: begin
+                    a_pick_q[A_TIME_LOW] <= 1'b1;
+                    b_pick_q[B_SPAN_LOW] <= 1'b1;
+                end
+                5'd21: begin
+                    a_pick_q[A_TIME_HIGH] <= 1'b1;
+                    b_pick_q[B_SPAN_HIGH] <= 1'b1;
+                    chain_q               <= 1'b1;
+                end
+                5'd22: begin
+                    a_pick_q[A_BASE_LOW] <= 1'b1;
+                    b_pick_q[B_GROUP]    <= 1'b1;
+                end
+                5'd23: begin
+                    a_pick_q[A_BASE_HIGH] <= 1'b1;
+                    chain_q               <= 1'b1;
+                end
+                default: begin
+                end
+            endcase
         end
     end
 
