@@ -25,6 +25,11 @@ module tbase_top
 );
 
     logic [87:0] acc_q;
+    logic        loaded_low_q;
+    logic        loaded_middle_q;
+    logic        loaded_high_q;
+    logic [31:0] loaded_second_q;
+    logic [87:0] acc;
     logic [31:0] inc_q;
     logic        valid_q;
     logic [55:0] low_sum;
@@ -37,17 +42,28 @@ module tbase_top
     logic [31:0] inc_corrected;
     logic        inc_clk;
 
+    // Apply a load in the cycle after the decision, through the accumulator's
+    // output. The decision arrives late in its cycle, so it sets a flag and the
+    // seconds instead of steering all 88 accumulator bits. The rest of the load
+    // value is the increment triple captured at the edge, which holds for that
+    // cycle because two 1PPS edges are at least two cycles apart. The flag has
+    // one copy for each third of the accumulator, to keep its select fanout
+    // short in front of the addition.
+    assign acc = {loaded_high_q ? loaded_second_q : acc_q[87:56],
+                  loaded_middle_q ? load_value[55:28] : acc_q[55:28],
+                  loaded_low_q ? load_value[27:0] : acc_q[27:0]};
+
     // Low 56 bits in one prefix addition; the seconds take their +1 by the carry.
     tbase_add #(.WIDTH(56)) u_low_add (
-        .a     (acc_q[55:0]),
+        .a     (acc[55:0]),
         .b     ({24'd0, inc_q}),
         .sum   (low_sum),
         .carry (low_carry)
     );
 
-    assign second_next = low_carry ? acc_q[87:56] + 32'd1 : acc_q[87:56];
+    assign second_next = low_carry ? acc[87:56] + 32'd1 : acc[87:56];
 
-    // accumulate, set or load at an edge
+    // accumulate or set
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_q   <= 88'd0;
@@ -55,8 +71,6 @@ module tbase_top
         end else begin
             if (tod_set) begin
                 acc_q <= {tod_set_value, 24'd0};
-            end else if (load) begin
-                acc_q <= load_value;
             end else begin
                 acc_q <= {second_next, low_sum};
             end
@@ -65,6 +79,25 @@ module tbase_top
                 valid_q <= 1'b1;
             end
         end
+    end
+
+    // Hold a load for the next cycle. The three equal flags are kept, because
+    // flat synthesis would otherwise merge them into one.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded_low_q    <= 1'b0;
+            loaded_middle_q <= 1'b0;
+            loaded_high_q   <= 1'b0;
+        end else begin
+            loaded_low_q    <= load & ~tod_set;
+            loaded_middle_q <= load & ~tod_set;
+            loaded_high_q   <= load & ~tod_set;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        loaded_second_q <= load_value[87:56];
     end
 
     // Correct the increment at accepted edges. The gate also opens in reset, so
@@ -89,7 +122,7 @@ module tbase_top
         .rst_n          (rst_n),
         .test_en        (test_en),
         .pps_in         (pps_in),
-        .acc            (acc_q),
+        .acc            (acc),
         .inc            (inc_q),
         .time_valid     (valid_q),
         .tod_set        (tod_set),
@@ -112,7 +145,7 @@ module tbase_top
         .clk        (clk),
         .rst_n      (rst_n),
         .test_en    (test_en),
-        .tod        (acc_q[87:24]),
+        .tod        (acc[87:24]),
         .inc        (inc_q),
         .tick       (tick),
         .tick_count (tick_count),
@@ -120,7 +153,7 @@ module tbase_top
         .tick_span  (tick_span)
     );
 
-    assign tod        = acc_q[87:24];
+    assign tod        = acc[87:24];
     assign time_valid = valid_q;
     assign increment  = inc_q;
 
