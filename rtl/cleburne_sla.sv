@@ -104,6 +104,7 @@ module cleburne_sla #(
     logic [31:0]      gps_second;
     logic             gps_second_wr;
     logic             tod_set;
+    logic             tod_set_pps;
     logic [63:0]      tod_set_value;
     logic             servo_trim_wr;
     logic [2:0]       servo_trim_carrier;
@@ -179,6 +180,7 @@ module cleburne_sla #(
         .gps_second     (gps_second),
         .gps_second_wr  (gps_second_wr),
         .tod_set        (tod_set),
+        .tod_set_pps    (tod_set_pps),
         .tod_set_value  (tod_set_value),
         .tod            (tod),
         .time_valid     (time_valid),
@@ -229,6 +231,7 @@ module cleburne_sla #(
         .gps_second           (gps_second),
         .gps_second_wr        (gps_second_wr),
         .tod_set              (tod_set),
+        .tod_set_pps          (tod_set_pps),
         .tod_set_value        (tod_set_value),
         .servo_trim_wr        (servo_trim_wr),
         .servo_trim_carrier   (servo_trim_carrier),

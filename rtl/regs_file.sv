@@ -29,6 +29,7 @@ module regs_file
     output logic [31:0]     gps_second,
     output logic            gps_second_wr,
     output logic            tod_set,
+    output logic            tod_set_pps,
     output logic [63:0]     tod_set_value,
 
     // servo trim port
@@ -100,6 +101,7 @@ module regs_file
     logic [7:0]  gain_kp_q;
     logic        gps_second_wr_q;
     logic        tod_set_q;
+    logic        tod_set_pps_q;
     logic        capture_arm_q;
     logic [2:0]  capture_carrier_q;
     logic [31:0] tod_seconds_wr;
@@ -113,7 +115,6 @@ module regs_file
             gain_ki_q         <= 8'd128;
             gain_kp_q         <= 8'd0;
             gps_second_wr_q   <= 1'b0;
-            tod_set_q         <= 1'b0;
             capture_arm_q     <= 1'b0;
             capture_carrier_q <= 3'd0;
         end else begin
@@ -131,12 +132,25 @@ module regs_file
             end
 
             gps_second_wr_q <= write && acc_addr == ADDR_GPS_SECOND;
-            tod_set_q       <= write && acc_addr == ADDR_TOD_FRACTION;
             capture_arm_q   <= write && acc_addr == ADDR_CAPTURE_CONTROL && acc_wdata[8];
 
             if (write && acc_addr == ADDR_CAPTURE_CONTROL && acc_wdata[8]) begin
                 capture_carrier_q <= acc_wdata[2:0];
             end
+        end
+    end
+
+    // The 1PPS prediction takes its own copy of the time-set pulse, away from the
+    // buffer tree of tod_set_q to the accumulator. Both are kept, because flat
+    // synthesis would otherwise merge the two equal flip-flops into one.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tod_set_q     <= 1'b0;
+            tod_set_pps_q <= 1'b0;
+        end else begin
+            tod_set_q     <= write && acc_addr == ADDR_TOD_FRACTION;
+            tod_set_pps_q <= write && acc_addr == ADDR_TOD_FRACTION;
         end
     end
 
@@ -323,6 +337,7 @@ module regs_file
     assign pps_reacquire   = reacquire_q;
     assign gps_second_wr   = gps_second_wr_q;
     assign tod_set         = tod_set_q;
+    assign tod_set_pps     = tod_set_pps_q;
     assign tod_set_value   = {tod_seconds_wr, tod_fraction_wr};
 
 endmodule

@@ -38,6 +38,7 @@ module tbase_tb;
         .gps_second     (gps_second),
         .gps_second_wr  (gps_second_wr),
         .tod_set        (tod_set),
+        .tod_set_pps    (tod_set),
         .tod_set_value  (tod_set_value),
         .tod            (tod),
         .time_valid     (time_valid),
