@@ -86,6 +86,7 @@ module cleburne_sla #(
     logic [7:0]  pps_accepts;
     logic [31:0] increment;
     logic        tick;
+    logic        capture_tick;
     logic [11:0] tick_count;
     logic [63:0] tick_time;
     logic [31:0] tick_span;
@@ -189,6 +190,7 @@ module cleburne_sla #(
         .pps_accepts    (pps_accepts),
         .increment      (increment),
         .tick           (tick),
+        .capture_tick   (capture_tick),
         .tick_count     (tick_count),
         .tick_time      (tick_time),
         .tick_span      (tick_span)
@@ -381,7 +383,7 @@ module cleburne_sla #(
         .clk                  (core_clk),
         .rst_n                (core_rst_n_sync),
         .test_en              (test_en),
-        .tick                 (tick),
+        .tick                 (capture_tick),
         .capture_arm          (capture_arm),
         .capture_carrier      (capture_carrier),
         .nominal              (nominal),

@@ -8,6 +8,7 @@ module tbase_tick
     input  logic [63:0] tod,
     input  logic [31:0] inc,
     output logic        tick,
+    output logic        tick_copy,
     output logic [11:0] tick_count,
     output logic [63:0] tick_time,
     output logic [31:0] tick_span
@@ -17,6 +18,7 @@ module tbase_tick
 
     logic [11:0] count_q;
     logic        tick_q;
+    logic        tick_copy_q;
     logic        latch_clk;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [43:0] span_full;
@@ -28,10 +30,22 @@ module tbase_tick
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_q <= 12'd0;
-            tick_q  <= 1'b1;
         end else begin
             count_q <= (count_q == LAST_CYCLE) ? 12'd0 : count_q + 12'd1;
-            tick_q  <= (count_q == LAST_CYCLE);
+        end
+    end
+
+    // The correlator takes its own copy of the tick, away from the buffer tree
+    // of tick_q to the lanes. Both are kept, because flat synthesis would
+    // otherwise merge the two equal flip-flops into one.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tick_q      <= 1'b1;
+            tick_copy_q <= 1'b1;
+        end else begin
+            tick_q      <= (count_q == LAST_CYCLE);
+            tick_copy_q <= (count_q == LAST_CYCLE);
         end
     end
 
@@ -52,6 +66,7 @@ module tbase_tick
     end
 
     assign tick       = tick_q;
+    assign tick_copy  = tick_copy_q;
     assign tick_count = count_q;
     assign tick_time  = tick_time_q;
     assign tick_span  = tick_span_q;

@@ -20,6 +20,7 @@ module tbase_top
     output logic [7:0]  pps_accepts,
     output logic [31:0] increment,
     output logic        tick,
+    output logic        capture_tick,
     output logic [11:0] tick_count,
     output logic [63:0] tick_time,
     output logic [31:0] tick_span
@@ -149,6 +150,7 @@ module tbase_top
         .tod        (acc[87:24]),
         .inc        (inc_q),
         .tick       (tick),
+        .tick_copy  (capture_tick),
         .tick_count (tick_count),
         .tick_time  (tick_time),
         .tick_span  (tick_span)

@@ -47,6 +47,7 @@ module tbase_tb;
         .pps_accepts    (pps_accepts),
         .increment      (increment),
         .tick           (tick),
+        .capture_tick   (),
         .tick_count     (tick_count),
         .tick_time      (tick_time),
         .tick_span      (tick_span)
