@@ -79,6 +79,8 @@ Each SRAM has one port in use, and each cycle the arbiter grants it to one reque
 
 The engine is never refused, so its requests see a fixed latency. The engine waits for each answer before it sends the next request, so it issues at most one request every six cycles, and a lower requester waits at most one cycle per engine request.
 
+The writer's reads and its writes never compete. The admission reads only while the writer is idle with no word to write, and the writer reads its two ring words before its first write of a frame. The write grant therefore ignores the writer's read request, which keeps the path from the arbiter to ``frame_ready`` short.
+
 The arbiter is combinational, and its outputs for each SRAM are registered in ``fbuf_sram`` beside the macro. A granted access therefore reaches the SRAM in the next cycle, and a read's data are valid in the third cycle after its grant. The chip select register is loaded every cycle, and the other input registers only at an access, so the macro's other pins hold their values between accesses. Every access to an SRAM passes the same register in the order of the grants, so a read granted after a write sees the written word.
 
 Writer pipeline and admission latency

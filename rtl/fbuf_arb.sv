@@ -38,8 +38,12 @@ module fbuf_arb (
         assign engine_hit[k] = engine_req && (engine_addr[10:9] == 2'(k));
         assign writer_hit[k] = writer_req && (writer_addr[10:9] == 2'(k)) && !engine_hit[k];
         assign desc_hit[k]   = desc_req && (desc_addr[10:9] == 2'(k)) && !engine_hit[k] && !writer_hit[k];
-        assign write_hit[k]  = write_req && (write_addr[10:9] == 2'(k)) && !engine_hit[k] && !writer_hit[k]
-                               && !desc_hit[k];
+
+        // A frame write never meets a writer read: the admission reads only while the
+        // writer is idle with nothing to write, and the writer reads before its first
+        // write. The write grant skips the writer's request to keep frame_ready short.
+        assign write_hit[k]  = write_req && (write_addr[10:9] == 2'(k)) && !engine_hit[k]
+                               && !(desc_req && (desc_addr[10:9] == 2'(k)));
 
         assign sram_enable[k] = engine_hit[k] || writer_hit[k] || desc_hit[k] || write_hit[k];
         assign sram_write[k]  = write_hit[k];

@@ -61,6 +61,8 @@ module fbuf_store (
     logic [6:0]  total_q;
     logic [7:0]  part_q;
     logic [7:0]  last_part_q;
+    logic        need_input_q;
+    logic        last_q;
     logic [3:0]  end_dibit_q;
     logic [7:0]  word_q;
     logic [7:0]  last_word_q;
@@ -81,14 +83,13 @@ module fbuf_store (
     logic        data_valid;
     logic [31:0] word;
     logic        slot_open;
-    logic        need_input;
+    logic [7:0]  part_next;
     logic [31:0] half;
     logic [31:0] rotated;
     logic [31:0] low_mask;
     logic [31:0] high_mask;
     logic [31:0] merged;
     logic [31:0] dibit_word;
-    logic        is_last;
     logic        emit;
     logic [7:0]  desc_word;
 
@@ -115,10 +116,8 @@ module fbuf_store (
 
     // partial word merge: rotate by the start offset, old dibits below it and
     // past the frame's last dibit
-    assign need_input = (part_q[7:1] < total_q);
-    assign half       = need_input ? (part_q[0] ? head_data[63:32] : head_data[31:0]) : 32'd0;
-    assign rotated    = rotate_dibits(half, start_q[3:0]);
-    assign is_last    = (part_q == last_part_q);
+    assign half    = need_input_q ? (part_q[0] ? head_data[63:32] : head_data[31:0]) : 32'd0;
+    assign rotated = rotate_dibits(half, start_q[3:0]);
 
     // dibits below a position, as a bit mask
     function automatic logic [31:0] below(input logic [4:0] position);
@@ -133,20 +132,22 @@ module fbuf_store (
     assign high_mask = ~below({1'b0, end_dibit_q} + 5'd1);
 
     assign merged      = (rotated & ~low_mask) | (carry_q & low_mask);
-    assign dibit_word  = is_last ? ((merged & ~high_mask) | (tail_q & high_mask)) : merged;
+    assign dibit_word  = last_q ? ((merged & ~high_mask) | (tail_q & high_mask)) : merged;
 
     assign desc_word = 8'd240 + {4'd0, slot_q, 1'b0} + {5'd0, slot_q} + (new_q ? {6'd0, desc_q} : 8'd2);
 
-    assign emit = (state_q == DIBITS) && slot_open && (!need_input || head_valid);
+    assign emit = (state_q == DIBITS) && slot_open && (!need_input_q || head_valid);
 
     always_comb begin
         pop = 1'b0;
         if (state_q == DISCARD) begin
             pop = head_valid;
-        end else if (emit && need_input) begin
-            pop = part_q[0] || is_last;
+        end else if (emit && need_input_q) begin
+            pop = part_q[0] || last_q;
         end
     end
+
+    assign part_next = part_q + 8'd1;
 
     // tail reads
     assign read_req  = (state_q == READ_FIRST || state_q == READ_LAST) && !wait_q;
@@ -169,15 +170,17 @@ module fbuf_store (
     // sequence
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state_q   <= IDLE;
-            pending_q <= 1'b0;
-            carrier_q <= 3'd0;
-            new_q     <= 1'b0;
-            slot_q    <= 3'd0;
-            words_q   <= 8'd0;
-            total_q   <= 7'd0;
-            part_q    <= 8'd0;
-            desc_q    <= 2'd0;
+            state_q      <= IDLE;
+            pending_q    <= 1'b0;
+            carrier_q    <= 3'd0;
+            new_q        <= 1'b0;
+            slot_q       <= 3'd0;
+            words_q      <= 8'd0;
+            total_q      <= 7'd0;
+            part_q       <= 8'd0;
+            desc_q       <= 2'd0;
+            need_input_q <= 1'b0;
+            last_q       <= 1'b0;
         end else begin
             if (write_grant) begin
                 pending_q <= 1'b0;
@@ -186,13 +189,17 @@ module fbuf_store (
             case (state_q)
                 IDLE: begin
                     if (commit) begin
-                        carrier_q <= commit_carrier;
-                        new_q     <= commit_new;
-                        slot_q    <= commit_slot;
-                        words_q   <= frame_words;
-                        total_q   <= frame_words[6:0];
-                        part_q    <= 8'd0;
-                        desc_q    <= 2'd0;
+                        carrier_q    <= commit_carrier;
+                        new_q        <= commit_new;
+                        slot_q       <= commit_slot;
+                        words_q      <= frame_words;
+                        total_q      <= frame_words[6:0];
+                        part_q       <= 8'd0;
+                        desc_q       <= 2'd0;
+                        // Track the part's input need and the last part in flip-flops,
+                        // which keeps the comparators out of pop and frame_ready.
+                        need_input_q <= (frame_words[6:0] != 7'd0);
+                        last_q       <= (last_rel[11:4] == 8'd0);
                         if (commit_admit) begin
                             state_q <= READ_FIRST;
                         end else if (frame_words != 8'd0) begin
@@ -232,9 +239,11 @@ module fbuf_store (
                         words_q <= words_q - 8'd1;
                     end
                     if (emit) begin
-                        pending_q <= 1'b1;
-                        part_q    <= part_q + 8'd1;
-                        if (is_last) begin
+                        pending_q    <= 1'b1;
+                        part_q       <= part_next;
+                        need_input_q <= (part_next[7:1] < total_q);
+                        last_q       <= (part_next == last_part_q);
+                        if (last_q) begin
                             state_q <= IDLE;
                         end
                     end
@@ -296,7 +305,7 @@ module fbuf_store (
             word_q  <= (word_q == 8'd239) ? 8'd0 : word_q + 8'd1;
             // A frame of the whole ring ends in its own first word, which now
             // holds the frame's first dibits.
-            if (word_q == last_word_q && !is_last) begin
+            if (word_q == last_word_q && !last_q) begin
                 tail_q <= dibit_word;
             end
         end
