@@ -84,6 +84,8 @@ module fbuf_admit
     logic [14:0] m_high_q;
     logic [11:0] write_next_q;
     logic [20:0] dibits_next_q;
+    logic [11:0] queue_write_q;
+    logic [20:0] queue_dibits_q;
     logic        room_q;
     logic        slot_free_q;
     logic        unconsumed_q;
@@ -119,8 +121,6 @@ module fbuf_admit
     logic [11:0] sel_remaining;
     logic [2:0]  sel_count;
     logic [2:0]  sel_head;
-    logic [20:0] sel_dibits;
-    logic [11:0] sel_write;
     logic [15:0] count_wide;
 
     assign count_wide = {4'd0, count_q};
@@ -130,8 +130,6 @@ module fbuf_admit
     assign sel_remaining = queue_remaining[carrier_q];
     assign sel_count     = queue_count[carrier_q];
     assign sel_head      = queue_head[carrier_q];
-    assign sel_dibits    = queue_dibits[carrier_q];
-    assign sel_write     = queue_write[carrier_q];
 
     assign take_header = (state_q == WAIT_HEADER) && head_valid && !store_consuming;
     assign take_time   = (state_q == WAIT_TIME) && head_valid;
@@ -251,12 +249,12 @@ module fbuf_admit
                 // minus the stream's dibits times 2^26, all modulo 2^47
                 5'd26: begin
                     alu_a   = m_low_q;
-                    alu_b   = {sel_dibits[5:0], 26'd0};
+                    alu_b   = {queue_dibits_q[5:0], 26'd0};
                     alu_sub = 1'b1;
                 end
                 5'd27: begin
                     alu_a     = {17'd0, m_high_q};
-                    alu_b     = {17'd0, sel_dibits[20:6]};
+                    alu_b     = {17'd0, queue_dibits_q[20:6]};
                     alu_sub   = 1'b1;
                     alu_chain = 1'b1;
                 end
@@ -324,6 +322,11 @@ module fbuf_admit
     );
 
     always_ff @(posedge gclk) begin
+        // Only this unit's own commit moves the carrier's write pointer and dibit
+        // count, so they are sampled every cycle, from the timestamp word on.
+        queue_write_q  <= queue_write[carrier_q];
+        queue_dibits_q <= queue_dibits[carrier_q];
+
         if (take_header) begin
             carrier_q    <= head_data[2:0];
             count_q      <= head_data[27:16];
@@ -344,7 +347,7 @@ module fbuf_admit
                     w_high_q     <= alu_r;
                     write_next_q <= (write_sum >= {1'b0, RING_DIBITS}) ? 12'(write_sum - {1'b0, RING_DIBITS})
                                                                       : write_sum[11:0];
-                    dibits_next_q <= sel_dibits + {9'd0, count_q};
+                    dibits_next_q <= queue_dibits_q + {9'd0, count_q};
                 end
                 5'd2: begin
                     carry_q <= alu_carry;
@@ -411,7 +414,7 @@ module fbuf_admit
         end
     end
 
-    assign write_sum = {1'b0, sel_write} + {1'b0, count_q};
+    assign write_sum = {1'b0, queue_write_q} + {1'b0, count_q};
     assign room_sum  = {1'b0, sel_used} + {1'b0, count_q};
 
     // decide in step 29
@@ -425,7 +428,7 @@ module fbuf_admit
     assign commit_new         = admit && !extend;
     assign commit_count       = count_q;
     assign commit_slot        = slot_add(queue_head_q, extend ? queue_count_q - 3'd1 : queue_count_q);
-    assign commit_write       = sel_write;
+    assign commit_write       = queue_write_q;
     assign commit_used        = used_plus_q;
     assign commit_queue_count = queue_count_q + {2'd0, !extend};
     assign commit_remaining   = ((!extend && queue_count_q == 3'd0) || (extend && queue_count_q == 3'd1))
