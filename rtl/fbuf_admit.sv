@@ -36,6 +36,7 @@ module fbuf_admit
     output logic             busy,
     output logic             commit,
     output logic [2:0]       commit_carrier,
+    output logic [7:0]       commit_select,
     output logic             commit_admit,
     output logic             commit_new,
     output logic [11:0]      commit_count,
@@ -86,14 +87,15 @@ module fbuf_admit
     logic [20:0] dibits_next_q;
     logic [11:0] queue_write_q;
     logic [20:0] queue_dibits_q;
-    logic        room_q;
-    logic        slot_free_q;
+    logic        decision_q;
     logic        unconsumed_q;
     logic [11:0] used_plus_q;
     logic [11:0] remaining_q;
     logic [11:0] remaining_plus_q;
     logic [2:0]  queue_count_q;
     logic [2:0]  queue_head_q;
+    logic        commit_q;
+    logic [7:0]  select_q;
     logic [7:0]  drop_q;
     logic [7:0]  admit_q;
     logic        gclk;
@@ -116,7 +118,9 @@ module fbuf_admit
     logic [12:0] write_sum;
     logic [12:0] room_sum;
     logic        extend;
+    logic        unconsumed;
     logic        admit;
+    logic        decide;
     logic [11:0] sel_used;
     logic [11:0] sel_remaining;
     logic [2:0]  sel_count;
@@ -396,9 +400,8 @@ module fbuf_admit
                     match_q <= ((alu_r[14:0] == 15'd0) && low_small_q) || ((alu_r[14:0] == 15'h7FFF) && low_negative_q);
                 end
                 5'd28: begin
-                    room_q           <= (room_sum <= {1'b0, RING_DIBITS});
-                    slot_free_q      <= (sel_count < 3'd5);
-                    unconsumed_q     <= (sel_count >= 3'd2) || ((sel_count == 3'd1) && (sel_remaining != 12'd0));
+                    decision_q       <= admit;
+                    unconsumed_q     <= unconsumed;
                     used_plus_q      <= room_sum[11:0];
                     remaining_q      <= sel_remaining;
                     remaining_plus_q <= sel_remaining + count_q;
@@ -417,15 +420,31 @@ module fbuf_admit
     assign write_sum = {1'b0, queue_write_q} + {1'b0, count_q};
     assign room_sum  = {1'b0, sel_used} + {1'b0, count_q};
 
-    // decide in step 29
-    assign extend = unconsumed_q && match_q;
-    assign admit  = valid_q && !bad_length_q && !ahead_q && !ended_q && room_q && (extend || slot_free_q);
+    // decide in the last cycle of step 28
+    assign unconsumed = (sel_count >= 3'd2) || ((sel_count == 3'd1) && (sel_remaining != 12'd0));
+    assign admit      = valid_q && !bad_length_q && !ahead_q && !ended_q && (room_sum <= {1'b0, RING_DIBITS})
+                        && ((unconsumed && match_q) || (sel_count < 3'd5));
+    assign decide     = (state_q == RUN) && (step_q == 5'd28) && store_idle && !port_busy;
+    assign extend     = unconsumed_q && match_q;
+
+    // Commit in step 29 from flip-flops, with the admitted carrier one-hot, so that
+    // the queue's clock-gate enables start at a flip-flop.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_q <= 1'b0;
+            select_q <= 8'd0;
+        end else begin
+            commit_q <= decide;
+            select_q <= (decide && admit) ? (8'd1 << carrier_q) : 8'd0;
+        end
+    end
 
     // The port is idle from the sample to the commit, so the sampled state is exact.
-    assign commit             = (state_q == RUN) && (step_q == 5'd29);
+    assign commit             = commit_q;
     assign commit_carrier     = carrier_q;
-    assign commit_admit       = admit;
-    assign commit_new         = admit && !extend;
+    assign commit_select      = select_q;
+    assign commit_admit       = decision_q;
+    assign commit_new         = decision_q && !extend;
     assign commit_count       = count_q;
     assign commit_slot        = slot_add(queue_head_q, extend ? queue_count_q - 3'd1 : queue_count_q);
     assign commit_write       = queue_write_q;
@@ -444,8 +463,8 @@ module fbuf_admit
             drop_q  <= 8'd0;
             admit_q <= 8'd0;
         end else begin
-            drop_q  <= (commit && !admit) ? (8'd1 << carrier_q) : 8'd0;
-            admit_q <= (commit && admit) ? (8'd1 << carrier_q) : 8'd0;
+            drop_q  <= (commit_q && !decision_q) ? (8'd1 << carrier_q) : 8'd0;
+            admit_q <= select_q;
         end
     end
 

@@ -20,7 +20,7 @@ module fbuf_queue (
 
     // admitted frame, with the carrier's new state
     input  logic             commit,
-    input  logic [2:0]       commit_carrier,
+    input  logic [7:0]       commit_select,
     input  logic [11:0]      commit_used,
     input  logic [11:0]      commit_remaining,
     input  logic [2:0]       commit_count,
@@ -65,7 +65,7 @@ module fbuf_queue (
 
         assign by_take   = take && (take_carrier == 3'(c));
         assign by_load   = load && (take_carrier == 3'(c)) && pending_q;
-        assign by_commit = commit && (commit_carrier == 3'(c));
+        assign by_commit = commit_select[c];
 
         clk_gate u_count_gate (
             .clk     (clk),

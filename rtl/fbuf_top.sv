@@ -50,6 +50,7 @@ module fbuf_top (
 
     logic             commit;
     logic [2:0]       commit_carrier;
+    logic [7:0]       commit_select;
     logic             commit_admit;
     logic             commit_new;
     logic [11:0]      commit_count;
@@ -141,6 +142,7 @@ module fbuf_top (
         .busy               (decide_busy),
         .commit             (commit),
         .commit_carrier     (commit_carrier),
+        .commit_select      (commit_select),
         .commit_admit       (commit_admit),
         .commit_new         (commit_new),
         .commit_count       (commit_count),
@@ -203,7 +205,7 @@ module fbuf_top (
         .load             (load),
         .load_value       (load_value),
         .commit           (commit && commit_admit),
-        .commit_carrier   (commit_carrier),
+        .commit_select    (commit_select),
         .commit_used      (commit_used),
         .commit_remaining (commit_remaining),
         .commit_count     (commit_queue_count),
