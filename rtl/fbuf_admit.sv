@@ -100,6 +100,7 @@ module fbuf_admit
     logic [7:0]  admit_q;
     logic        gclk;
     logic        datapath_en;
+    logic        hold_q;
 
     logic [31:0] alu_a;
     logic [31:0] alu_b;
@@ -318,9 +319,19 @@ module fbuf_admit
     // decision datapath, clocked only while a frame is decided
     assign datapath_en = take_header || take_time || (state_q == RUN);
 
+    // Keep the clock running in reset from a flip-flop, since the released reset
+    // reaches the gate's enable too late through its tree. It runs one cycle longer.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_q <= 1'b1;
+        end else begin
+            hold_q <= 1'b0;
+        end
+    end
+
     clk_gate u_gate (
         .clk     (clk),
-        .enable  (datapath_en || !rst_n),
+        .enable  (datapath_en || hold_q),
         .test_en (test_en),
         .gclk    (gclk)
     );
