@@ -205,8 +205,11 @@ module corr_engine (
     // Slot 0 takes k3 of I and slot 1 that of Q. The Horner coefficient is formed a
     // slot ahead of its step and registered, which keeps the coefficient adders out
     // of the path from the multiplier output back to its input. Slots 2, 5 and 8
-    // prepare I and the slot after each Q, so one set of adders serves both.
-    logic               use_q;
+    // prepare I and the slot after each Q, so one set of adders serves both. The four
+    // samples are selected and registered in the slot before their use, which keeps
+    // the slot decode and the I/Q selects out of the coefficient adders.
+    logic               use_next;
+    logic signed [13:0] sample_q [4];
     logic signed [18:0] ym;
     logic signed [18:0] y0;
     logic signed [18:0] y1;
@@ -218,11 +221,11 @@ module corr_engine (
     logic signed [18:0] k1;
     logic signed [18:0] k0;
 
-    assign use_q = slot_q == 4'd1 || slot_q == 4'd3 || slot_q == 4'd6 || slot_q == 4'd9;
-    assign ym    = reduce(use_q ? window_q[0][15:0] : window_q[0][31:16]);
-    assign y0    = reduce(use_q ? window_q[1][15:0] : window_q[1][31:16]);
-    assign y1    = reduce(use_q ? window_q[2][15:0] : window_q[2][31:16]);
-    assign y2    = reduce(use_q ? window_q[3][15:0] : window_q[3][31:16]);
+    assign use_next = state_q == S_EVAL_RUN && (slot_q == 4'd0 || slot_q == 4'd2 || slot_q == 4'd5 || slot_q == 4'd8);
+    assign ym       = 19'(sample_q[0]);
+    assign y0       = 19'(sample_q[1]);
+    assign y1       = 19'(sample_q[2]);
+    assign y2       = 19'(sample_q[3]);
 
     assign rise = y1 - y0;
     assign bend = (ym - y0) + rise;
@@ -460,9 +463,24 @@ module corr_engine (
     assign fb_addr  = {carrier_q, fb_position};
 
     // window and shifted reference
-    logic window_shift;
+    logic        window_shift;
+    logic [31:0] window_next [4];
 
     assign window_shift = (state_q == S_EVAL_FILL && step_q >= 6'd2) || (state_q == S_EVAL_RUN && slot_q == 4'd14);
+
+    always_comb begin
+        window_next = window_q;
+        if (window_shift) begin
+            window_next = '{window_q[1], window_q[2], window_q[3], ref_rdata};
+        end
+    end
+
+    // samples of the next slot's component, I or Q
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 4; i++) begin
+            sample_q[i] <= 14'(reduce(use_next ? window_next[i][15:0] : window_next[i][31:16]));
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (window_shift) begin
