@@ -497,10 +497,17 @@ module corr_engine (
         end
     end
 
+    // delay, error and new trim
+    logic signed [24:0] measured;
+    logic signed [37:0] trim_sum;
+
+    assign measured = 25'(corr_q_q >>> 11);
+    assign trim_sum = 38'($signed(trim)) + $signed(ref_energy_q[37:0]);
+
     // Every product lands in one of four accumulators through one adder. The
     // accumulators hold the correlation and energies during an evaluation, the power
     // and cross terms while squaring (the energies are then in fixed_q and vary_q),
-    // and the tau and servo sums at the end.
+    // and the tau and servo sums at the end, the last with the trim added.
     logic               clear_sums;
     logic               shift_corr;
     logic [1:0]         sum_select;
@@ -584,6 +591,8 @@ module corr_engine (
             corr_q_q <= 40'sd0;
         end else if (state_q == S_SERVO && step_q == 6'd0) begin
             ref_energy_q <= 40'sd0;
+        end else if (state_q == S_SERVO && step_q == 6'd8) begin
+            ref_energy_q <= 40'(trim_sum);
         end else if (tag2_q != T_NONE) begin
             case (sum_select)
                 2'd0:    corr_i_q     <= sum_new;
@@ -599,13 +608,6 @@ module corr_engine (
 
     assign power_sum     = $signed({1'b0, ref_energy_q[31:0], 2'b00}) + 35'($signed(fb_energy_q[26:0]) >>> 6);
     assign power_clamped = power_sum[34] ? 34'd0 : power_sum[33:0];
-
-    // delay, error and new trim
-    logic signed [24:0] measured;
-    logic signed [37:0] trim_sum;
-
-    assign measured = 25'(corr_q_q >>> 11);
-    assign trim_sum = 38'($signed(trim)) + $signed(ref_energy_q[37:0]);
 
     // Vertex operands of the last three metrics (L, M, R), registered when the triple
     // is taken for a vertex. The divider start and the step direction then come from
@@ -916,8 +918,10 @@ module corr_engine (
                     if (step_q == 6'd0) begin
                         difference_q <= 33'($signed(error_q)) - 33'($signed(e_prev));
                     end
-                    if (step_q == 6'd8) begin
-                        trim_new_q <= sat32(trim_sum);
+                    // The trim is added in step 8 and saturated in step 9, because it
+                    // arrives late from the register file through the carrier select.
+                    if (step_q == 6'd9) begin
+                        trim_new_q <= sat32(ref_energy_q[37:0]);
                         flags_q    <= 3'b001;
                         state_q    <= S_FINISH;
                     end
