@@ -58,6 +58,7 @@ module fbuf_store (
     logic [11:0] start_q;
     logic [11:0] dibits_q;
     logic [7:0]  words_q;
+    logic        words_left_q;
     logic [6:0]  total_q;
     logic [7:0]  part_q;
     logic [7:0]  last_part_q;
@@ -176,6 +177,7 @@ module fbuf_store (
             new_q        <= 1'b0;
             slot_q       <= 3'd0;
             words_q      <= 8'd0;
+            words_left_q <= 1'b0;
             total_q      <= 7'd0;
             part_q       <= 8'd0;
             desc_q       <= 2'd0;
@@ -196,8 +198,10 @@ module fbuf_store (
                         total_q      <= frame_words[6:0];
                         part_q       <= 8'd0;
                         desc_q       <= 2'd0;
-                        // Track the part's input need and the last part in flip-flops,
-                        // which keeps the comparators out of pop and frame_ready.
+                        // Track the words left, the part's input need and the last part
+                        // in flip-flops, which keeps the comparators out of pop and
+                        // frame_ready.
+                        words_left_q <= (frame_words != 8'd0);
                         need_input_q <= (frame_words[6:0] != 7'd0);
                         last_q       <= (last_rel[11:4] == 8'd0);
                         if (commit_admit) begin
@@ -209,7 +213,8 @@ module fbuf_store (
                 end
                 DISCARD: begin
                     if (head_valid) begin
-                        words_q <= words_q - 8'd1;
+                        words_q      <= words_q - 8'd1;
+                        words_left_q <= (words_q != 8'd1);
                         if (words_q == 8'd1) begin
                             state_q <= IDLE;
                         end
@@ -236,7 +241,8 @@ module fbuf_store (
                 end
                 DIBITS: begin
                     if (pop) begin
-                        words_q <= words_q - 8'd1;
+                        words_q      <= words_q - 8'd1;
+                        words_left_q <= (words_q != 8'd1);
                     end
                     if (emit) begin
                         pending_q    <= 1'b1;
@@ -317,7 +323,7 @@ module fbuf_store (
     assign write_mask = mask_q;
 
     assign idle         = (state_q == IDLE) && !pending_q;
-    assign consuming    = (state_q != IDLE) && (words_q != 8'd0);
+    assign consuming    = (state_q != IDLE) && words_left_q;
     assign busy_new     = ((state_q != IDLE) || pending_q) && new_q;
     assign busy_carrier = carrier_q;
     assign busy_slot    = slot_q;
