@@ -86,6 +86,7 @@ module cleburne_sla #(
     logic [7:0]  pps_accepts;
     logic [31:0] increment;
     logic        tick;
+    logic        capture_tick;
     logic [11:0] tick_count;
     logic [63:0] tick_time;
     logic [31:0] tick_span;
@@ -104,6 +105,7 @@ module cleburne_sla #(
     logic [31:0]      gps_second;
     logic             gps_second_wr;
     logic             tod_set;
+    logic             tod_set_pps;
     logic [63:0]      tod_set_value;
     logic             servo_trim_wr;
     logic [2:0]       servo_trim_carrier;
@@ -179,6 +181,7 @@ module cleburne_sla #(
         .gps_second     (gps_second),
         .gps_second_wr  (gps_second_wr),
         .tod_set        (tod_set),
+        .tod_set_pps    (tod_set_pps),
         .tod_set_value  (tod_set_value),
         .tod            (tod),
         .time_valid     (time_valid),
@@ -187,6 +190,7 @@ module cleburne_sla #(
         .pps_accepts    (pps_accepts),
         .increment      (increment),
         .tick           (tick),
+        .capture_tick   (capture_tick),
         .tick_count     (tick_count),
         .tick_time      (tick_time),
         .tick_span      (tick_span)
@@ -229,6 +233,7 @@ module cleburne_sla #(
         .gps_second           (gps_second),
         .gps_second_wr        (gps_second_wr),
         .tod_set              (tod_set),
+        .tod_set_pps          (tod_set_pps),
         .tod_set_value        (tod_set_value),
         .servo_trim_wr        (servo_trim_wr),
         .servo_trim_carrier   (servo_trim_carrier),
@@ -378,7 +383,7 @@ module cleburne_sla #(
         .clk                  (core_clk),
         .rst_n                (core_rst_n_sync),
         .test_en              (test_en),
-        .tick                 (tick),
+        .tick                 (capture_tick),
         .capture_arm          (capture_arm),
         .capture_carrier      (capture_carrier),
         .nominal              (nominal),
