@@ -4,7 +4,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 
 ![Routed layout, coloured by unit](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. **The RTL is frozen** at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. The flow runs from synthesis through scan, the project's own clock tree, timing repair, global and detailed routing, antenna repair and fill to the GDS and the hand-off views. The second whole sign-off run (runs/r11_signoff_second.rst) still ends in SIGNOFF FAIL. Detailed routing now converges, and sign-off finds 8 routing markers, 2 LVS shorts and 23 antenna nets, where the first run (runs/r09_signoff_first.rst) had 3,789 markers and 211 LVS faults. The core_clk tree meets the specification's skew at every corner and misses its 3.5 ns of insertion delay by 87 ps at ss. Setup at ss misses by 1.88 ns, and slew, one recovery path and 14 fb_clk clock pins are over their limits. The ECO stage on the routed layout (`make -C flow eco`) exists but does not yet route cleanly, so it is not part of the main run. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um, which the floorplan now takes from the settings. After the freeze the RTL was changed at twelve setup paths that sign-off of the second whole run named, with the testbench, the mutants and a side-by-side run against the frozen RTL passing (runs/r15_rtl_setup_fixes.rst). The last sign-off run is still the second whole run (runs/r11_signoff_second.rst), which ends in SIGNOFF FAIL: setup at ss misses by 1.88 ns, recovery by 0.97 ns, core_clk's insertion delay by 0.23 ns at ss, and 8 routing markers, 4 DRC markers, 2 LVS shorts and 23 antenna nets remain. Since then the flow's wire estimates are held to sign-off's extraction (runs/r13_flow_against_signoff.rst), the released core reset is built as a tree, the tree's levels carry lighter loads, and the ECO stage routes cleanly on r11's layout (runs/r14_eco_routing.rst), but the third run of the flow stopped in global routing (GRT-0183) and no layout with these changes has been routed or signed off. The hand-off views are built by corner and were read back once (runs/r12_views_readback.rst). The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -17,20 +17,20 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `signoff --only mutants`, 4652b5c |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.4% of branches | `signoff --only coverage`, 54c56df |
 | Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py`, 966f7cc |
-| Cell count | about 37,000 placed (ceiling 74,000) | 86,648 logic cells in the final netlist | runs/r11_signoff_second.rst, 34c2780 |
+| Cell count | about 37,000 placed (ceiling 74,000) | 86,648 cells in sign-off's count of the synthesized netlist (89,815, buffers and ties aside); 107,233 logic cells in the final netlist, by unit in the specification's Size section | runs/r11_signoff_second.rst, 34c2780 |
 | Utilization at the floorplan | 46% | 45.96%, core 3,122.48 x 1,561.28 um, die 3,162.96 x 1,604.80 um; 58.6% when routed (sign-off figure) | `scripts/check_floorplan.py`, runs/r11_signoff_second.rst, 34c2780 |
 | Setup at ss, both modes | met | func: core_clk -1.884 ns, TNS -331.7 ns, and recovery -0.973 ns on 12 lane registers; shift: met | runs/r11_signoff_second.rst, 34c2780 |
 | Hold at ss and ff, both modes | met | met, lane output windows included (+0.077 ns worst) | runs/r11_signoff_second.rst, 34c2780 |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 3.019 to 3.587 ns, skew 0.567 ns (routed); skew 0.339 ns at tt, 0.251 ns at ff | runs/r11_signoff_second.rst, 34c2780 |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 3.095 to 3.731 ns, skew 0.636 ns on sign-off's maximum extraction (routed, r11); tt and ff pass; 3.143 to 3.433 ns, skew 0.290 ns for r13's tree on placement estimates | runs/r12_views_readback.rst, runs/r13_flow_against_signoff.rst |
 | Lane pins to txclk, ss and ff | within 300 ps | 85 ps at ss, 28 ps at ff, txclk pins within 347 ps | runs/r11/, 34c2780 |
 | Routing on met1 to met4, no violations | none | 8 router markers (6 spacing, 2 shorts), 23 antenna nets | runs/r11_signoff_second.rst, 34c2780 |
 | DRC and LVS | clean | 4 DRC markers (m1.2, m2.2, npc.2); LVS 2 shorts | runs/r11_signoff_second.rst, 34c2780 |
-| Static IR drop | 3% per rail | 0.04% on VDD and VSS, fed at the met5 pins (the second run's power and IR checks did not run, see the pending list) | runs/r09_signoff_first.rst, 5dff0d0 |
+| Static IR drop | 3% per rail | 0.04% on VDD and VSS with the supplies fed along every met5 strap (r09); sign-off now feeds them at the 114 strap ends of each rail, not yet rerun | runs/r09_signoff_first.rst, 5dff0d0 |
 | Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | runs/r11_signoff_second.rst, 34c2780 |
 
 ## Using the repository
 
-The tools are those installed on the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the sign-off command `signoff`, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off. The SPEF and the project's own clock and lane reports use the platform's extraction rules at every corner, while sign-off extracts each corner with its own rules. The kits are sky130A's sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
+The tools are those installed on the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the sign-off command `signoff`, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off. The SPEF of each corner, which the project's own clock and lane reports read, is extracted with the same rules and via resistances as sign-off's. The kits are sky130A's sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -43,10 +43,10 @@ It runs the model's tests, a four-state reset simulation, `signoff run signoff/c
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make vectors` | regenerates the testbench's expected values in `tests/cases/` from the model |
 | `make synth`, `make global`, `make place`, `make timing` | the flow up to that stage, each stage restarted from the database before it |
-| `make cts`, `make route`, `make final`, `make views` | the clock trees and repair, routing, fill, and the hand-off views (netlist, abstract LEF, SPEF, SDC of each mode, Liberty of each corner, GDS) in `build/flow/views` and `build/flow/6_final.gds` |
+| `make cts`, `make route`, `make final`, `make views` | the clock trees and repair, routing, fill, and the hand-off views (netlist with and without physical cells, abstract LEF, and the SPEF, Liberty and SDC of each mode for each corner, each corner in a session of its own, and the GDS) in `build/flow/views` and `build/flow/6_final.gds` |
 | `make signoff` | every stage and view, the whole `signoff run signoff/cleburne_sla.toml`, then the project's own checks: core_clk insertion and skew at ss, tt and ff (`scripts/clock_tree_report.tcl`), each lane pin's offset from its txclk at ss and ff (`scripts/lane_skew_report.tcl`), the scan shift simulation of the final netlist (`scripts/scan_shift/run.sh`), the four-state simulation, the floorplan check, and each report script once on an input that must fail |
 | `make fourstate` | the four-state reset simulation, and its failing copy |
-| `make -C flow eco` | the ECO stage on the routed layout (extraction, repair, routing of the changed nets); outside the main run until its routing is clean |
+| `make -C flow eco` | the ECO stage on the routed layout (sign-off's extraction, repair, routing of the changed nets); it routes cleanly but takes about two hours and stops in its antenna round, so it is outside the main run (runs/r14_eco_routing.rst) |
 
 `build/` holds every result. Each flow stage is redone only when the content of its inputs changes.
 
