@@ -235,3 +235,10 @@ Open
 ----
 
 No run tests the admission bound of 40 cycles in the case of review finding F3, in which an engine read delays the writer's tail read and the engine's next request meets the queue sample. The decision then comes 41 cycles after the header.
+
+The setup changes made after the freeze (runs/r15_rtl_setup_fixes.rst) rest on these points, which no assertion in the RTL guards:
+
+- The frame buffer's write grant no longer waits on the writer's read request, because the admission reads only while the store is idle with nothing to write, and the store reads only before the first write of a frame. A later change that lets either read while a write is pending could grant two accesses in one cycle.
+- The time base applies an accepted 1PPS edge through its output ``acc`` in the next cycle, so ``acc_q`` does not hold the time of day in that cycle. Only ``acc`` is read.
+- The duplicated registers (the carrier selects, the time-set pulse, the tick) stay separate only because each copy is kept. Synthesis merged copies that were not all kept.
+- The frame buffer and correlator changes were compared with the frozen RTL over the eight testbench runs, and the scheduler and time base at unit level on random inputs. No layout of the changed RTL has been routed yet.
