@@ -36,6 +36,7 @@ module fbuf_admit
     output logic             busy,
     output logic             commit,
     output logic [2:0]       commit_carrier,
+    output logic [7:0]       commit_select,
     output logic             commit_admit,
     output logic             commit_new,
     output logic [11:0]      commit_count,
@@ -84,18 +85,22 @@ module fbuf_admit
     logic [14:0] m_high_q;
     logic [11:0] write_next_q;
     logic [20:0] dibits_next_q;
-    logic        room_q;
-    logic        slot_free_q;
+    logic [11:0] queue_write_q;
+    logic [20:0] queue_dibits_q;
+    logic        decision_q;
     logic        unconsumed_q;
     logic [11:0] used_plus_q;
     logic [11:0] remaining_q;
     logic [11:0] remaining_plus_q;
     logic [2:0]  queue_count_q;
     logic [2:0]  queue_head_q;
+    logic        commit_q;
+    logic [7:0]  select_q;
     logic [7:0]  drop_q;
     logic [7:0]  admit_q;
     logic        gclk;
     logic        datapath_en;
+    logic        hold_q;
 
     logic [31:0] alu_a;
     logic [31:0] alu_b;
@@ -114,13 +119,13 @@ module fbuf_admit
     logic [12:0] write_sum;
     logic [12:0] room_sum;
     logic        extend;
+    logic        unconsumed;
     logic        admit;
+    logic        decide;
     logic [11:0] sel_used;
     logic [11:0] sel_remaining;
     logic [2:0]  sel_count;
     logic [2:0]  sel_head;
-    logic [20:0] sel_dibits;
-    logic [11:0] sel_write;
     logic [15:0] count_wide;
 
     assign count_wide = {4'd0, count_q};
@@ -130,8 +135,6 @@ module fbuf_admit
     assign sel_remaining = queue_remaining[carrier_q];
     assign sel_count     = queue_count[carrier_q];
     assign sel_head      = queue_head[carrier_q];
-    assign sel_dibits    = queue_dibits[carrier_q];
-    assign sel_write     = queue_write[carrier_q];
 
     assign take_header = (state_q == WAIT_HEADER) && head_valid && !store_consuming;
     assign take_time   = (state_q == WAIT_TIME) && head_valid;
@@ -251,12 +254,12 @@ module fbuf_admit
                 // minus the stream's dibits times 2^26, all modulo 2^47
                 5'd26: begin
                     alu_a   = m_low_q;
-                    alu_b   = {sel_dibits[5:0], 26'd0};
+                    alu_b   = {queue_dibits_q[5:0], 26'd0};
                     alu_sub = 1'b1;
                 end
                 5'd27: begin
                     alu_a     = {17'd0, m_high_q};
-                    alu_b     = {17'd0, sel_dibits[20:6]};
+                    alu_b     = {17'd0, queue_dibits_q[20:6]};
                     alu_sub   = 1'b1;
                     alu_chain = 1'b1;
                 end
@@ -316,14 +319,29 @@ module fbuf_admit
     // decision datapath, clocked only while a frame is decided
     assign datapath_en = take_header || take_time || (state_q == RUN);
 
+    // Keep the clock running in reset from a flip-flop, since the released reset
+    // reaches the gate's enable too late through its tree. It runs one cycle longer.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_q <= 1'b1;
+        end else begin
+            hold_q <= 1'b0;
+        end
+    end
+
     clk_gate u_gate (
         .clk     (clk),
-        .enable  (datapath_en || !rst_n),
+        .enable  (datapath_en || hold_q),
         .test_en (test_en),
         .gclk    (gclk)
     );
 
     always_ff @(posedge gclk) begin
+        // Only this unit's own commit moves the carrier's write pointer and dibit
+        // count, so they are sampled every cycle, from the timestamp word on.
+        queue_write_q  <= queue_write[carrier_q];
+        queue_dibits_q <= queue_dibits[carrier_q];
+
         if (take_header) begin
             carrier_q    <= head_data[2:0];
             count_q      <= head_data[27:16];
@@ -344,7 +362,7 @@ module fbuf_admit
                     w_high_q     <= alu_r;
                     write_next_q <= (write_sum >= {1'b0, RING_DIBITS}) ? 12'(write_sum - {1'b0, RING_DIBITS})
                                                                       : write_sum[11:0];
-                    dibits_next_q <= sel_dibits + {9'd0, count_q};
+                    dibits_next_q <= queue_dibits_q + {9'd0, count_q};
                 end
                 5'd2: begin
                     carry_q <= alu_carry;
@@ -393,9 +411,8 @@ module fbuf_admit
                     match_q <= ((alu_r[14:0] == 15'd0) && low_small_q) || ((alu_r[14:0] == 15'h7FFF) && low_negative_q);
                 end
                 5'd28: begin
-                    room_q           <= (room_sum <= {1'b0, RING_DIBITS});
-                    slot_free_q      <= (sel_count < 3'd5);
-                    unconsumed_q     <= (sel_count >= 3'd2) || ((sel_count == 3'd1) && (sel_remaining != 12'd0));
+                    decision_q       <= admit;
+                    unconsumed_q     <= unconsumed;
                     used_plus_q      <= room_sum[11:0];
                     remaining_q      <= sel_remaining;
                     remaining_plus_q <= sel_remaining + count_q;
@@ -411,21 +428,37 @@ module fbuf_admit
         end
     end
 
-    assign write_sum = {1'b0, sel_write} + {1'b0, count_q};
+    assign write_sum = {1'b0, queue_write_q} + {1'b0, count_q};
     assign room_sum  = {1'b0, sel_used} + {1'b0, count_q};
 
-    // decide in step 29
-    assign extend = unconsumed_q && match_q;
-    assign admit  = valid_q && !bad_length_q && !ahead_q && !ended_q && room_q && (extend || slot_free_q);
+    // decide in the last cycle of step 28
+    assign unconsumed = (sel_count >= 3'd2) || ((sel_count == 3'd1) && (sel_remaining != 12'd0));
+    assign admit      = valid_q && !bad_length_q && !ahead_q && !ended_q && (room_sum <= {1'b0, RING_DIBITS})
+                        && ((unconsumed && match_q) || (sel_count < 3'd5));
+    assign decide     = (state_q == RUN) && (step_q == 5'd28) && store_idle && !port_busy;
+    assign extend     = unconsumed_q && match_q;
+
+    // Commit in step 29 from flip-flops, with the admitted carrier one-hot, so that
+    // the queue's clock-gate enables start at a flip-flop.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_q <= 1'b0;
+            select_q <= 8'd0;
+        end else begin
+            commit_q <= decide;
+            select_q <= (decide && admit) ? (8'd1 << carrier_q) : 8'd0;
+        end
+    end
 
     // The port is idle from the sample to the commit, so the sampled state is exact.
-    assign commit             = (state_q == RUN) && (step_q == 5'd29);
+    assign commit             = commit_q;
     assign commit_carrier     = carrier_q;
-    assign commit_admit       = admit;
-    assign commit_new         = admit && !extend;
+    assign commit_select      = select_q;
+    assign commit_admit       = decision_q;
+    assign commit_new         = decision_q && !extend;
     assign commit_count       = count_q;
     assign commit_slot        = slot_add(queue_head_q, extend ? queue_count_q - 3'd1 : queue_count_q);
-    assign commit_write       = sel_write;
+    assign commit_write       = queue_write_q;
     assign commit_used        = used_plus_q;
     assign commit_queue_count = queue_count_q + {2'd0, !extend};
     assign commit_remaining   = ((!extend && queue_count_q == 3'd0) || (extend && queue_count_q == 3'd1))
@@ -441,8 +474,8 @@ module fbuf_admit
             drop_q  <= 8'd0;
             admit_q <= 8'd0;
         end else begin
-            drop_q  <= (commit && !admit) ? (8'd1 << carrier_q) : 8'd0;
-            admit_q <= (commit && admit) ? (8'd1 << carrier_q) : 8'd0;
+            drop_q  <= (commit_q && !decision_q) ? (8'd1 << carrier_q) : 8'd0;
+            admit_q <= select_q;
         end
     end
 
