@@ -38,6 +38,7 @@ module tbase_tb;
         .gps_second     (gps_second),
         .gps_second_wr  (gps_second_wr),
         .tod_set        (tod_set),
+        .tod_set_pps    (tod_set),
         .tod_set_value  (tod_set_value),
         .tod            (tod),
         .time_valid     (time_valid),
@@ -46,6 +47,7 @@ module tbase_tb;
         .pps_accepts    (pps_accepts),
         .increment      (increment),
         .tick           (tick),
+        .capture_tick   (),
         .tick_count     (tick_count),
         .tick_time      (tick_time),
         .tick_span      (tick_span)
