@@ -172,7 +172,7 @@ The position is formed in 19 steps. The target has a subtractor of its own, and 
 #. 75d = ((9d x 4) + d) x 2 + d, as shifts and additions
 #. I = bits 46:23 of 75d and mu = bits 22:7, since P = 75d x 2^9
 
-The target's subtractor takes the carrier's offset and trim through one-hot copies of the carrier number, one for each register bank. The shared adder's operands are selected by one-hot registers decoded from the next step, so the wide operand multiplexers see registered selects and no decoder or carrier-number buffer tree in front of the adder.
+The register file selects the carrier's offset and trim with one-hot copies of the carrier number, one for each register bank, and registers the two words beside its banks. Each of these registers takes the value that the selected register takes at the same edge, including a ring or servo write, so it equals a direct select in every cycle except the one after the copies load, which is step 1. The target's subtractor reads them in step 3. The shared adder's operands are selected by one-hot registers decoded from the next step, so the wide operand multiplexers see registered selects and no decoder or carrier-number buffer tree in front of the adder.
 
 The stream timestamp and the applied adjustment of the eight carriers are kept in two banks that rotate by one carrier at each computation, so the carrier being computed is always in entry 0. Each bank is clocked only at a rotation or a load.
 

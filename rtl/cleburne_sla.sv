@@ -93,8 +93,11 @@ module cleburne_sla #(
 
     // register fields
     logic [7:0]       modulation;
-    logic [7:0][31:0] offset;
     logic [7:0][31:0] trim;
+    logic [7:0]       offset_pick;
+    logic [7:0]       trim_pick;
+    logic [31:0]      picked_offset;
+    logic [31:0]      picked_trim;
     logic [7:0][31:0] nominal;
     logic [7:0]       servo_kp;
     logic [7:0]       servo_ki;
@@ -221,7 +224,6 @@ module cleburne_sla #(
         .acc_wdata            (acc_wdata),
         .acc_rdata            (acc_rdata),
         .modulation           (modulation),
-        .offset               (offset),
         .trim                 (trim),
         .nominal              (nominal),
         .servo_kp             (servo_kp),
@@ -238,6 +240,10 @@ module cleburne_sla #(
         .servo_trim_wr        (servo_trim_wr),
         .servo_trim_carrier   (servo_trim_carrier),
         .servo_trim_value     (servo_trim_value),
+        .offset_pick          (offset_pick),
+        .trim_pick            (trim_pick),
+        .picked_offset        (picked_offset),
+        .picked_trim          (picked_trim),
         .tod                  (tod),
         .time_valid           (time_valid),
         .second_pending       (second_pending),
@@ -313,8 +319,10 @@ module cleburne_sla #(
         .tick_time       (tick_time),
         .tick_span       (tick_span),
         .modulation      (modulation),
-        .offset          (offset),
-        .trim            (trim),
+        .offset_pick     (offset_pick),
+        .trim_pick       (trim_pick),
+        .picked_offset   (picked_offset),
+        .picked_trim     (picked_trim),
         .desc_req        (desc_req),
         .desc_carrier    (desc_carrier),
         .desc_ack        (desc_ack),

@@ -17,7 +17,6 @@ module regs_file
 
     // fields
     output logic [7:0]      modulation,
-    output logic [7:0][31:0] offset,
     output logic [7:0][31:0] trim,
     output logic [7:0][31:0] nominal,
     output logic [7:0]      servo_kp,
@@ -36,6 +35,12 @@ module regs_file
     input  logic            servo_trim_wr,
     input  logic [2:0]      servo_trim_carrier,
     input  logic [31:0]     servo_trim_value,
+
+    // scheduler's carrier
+    input  logic [7:0]      offset_pick,
+    input  logic [7:0]      trim_pick,
+    output logic [31:0]     picked_offset,
+    output logic [31:0]     picked_trim,
 
     // time base status
     input  logic [63:0]     tod,
@@ -201,10 +206,13 @@ module regs_file
     );
 
     // per-carrier banks
-    logic [7:0] servo_hit;
-    logic [7:0] ring_trim_hit;
+    logic [7:0][31:0] offset;
+    logic [7:0]       offset_hit;
+    logic [7:0]       servo_hit;
+    logic [7:0]       ring_trim_hit;
 
     for (genvar c = 0; c < 8; c++) begin : g_carrier
+        assign offset_hit[c]    = write && bank == BANK_OFFSET && carrier == 3'(c);
         assign ring_trim_hit[c] = write && bank == BANK_TRIM && carrier == 3'(c);
         assign servo_hit[c]     = servo_trim_wr && servo_trim_carrier == 3'(c);
 
@@ -212,7 +220,7 @@ module regs_file
             .clk     (clk),
             .rst_n   (rst_n),
             .test_en (test_en),
-            .load    (write && bank == BANK_OFFSET && carrier == 3'(c)),
+            .load    (offset_hit[c]),
             .d       (acc_wdata),
             .q       (offset[c])
         );
@@ -235,6 +243,45 @@ module regs_file
             .d       (acc_wdata),
             .q       (nominal[c])
         );
+    end
+
+    // scheduler's offset and trim
+    logic [31:0] offset_select;
+    logic [31:0] trim_select;
+    logic [31:0] picked_offset_q;
+    logic [31:0] picked_trim_q;
+
+    always_comb begin
+        offset_select = 32'd0;
+        trim_select   = 32'd0;
+        for (int c = 0; c < 8; c++) begin
+            offset_select = offset_select | ({32{offset_pick[c]}} & offset[c]);
+            trim_select   = trim_select | ({32{trim_pick[c]}} & trim[c]);
+        end
+    end
+
+    // Each register takes the value that the picked word takes at the same edge,
+    // a ring or servo write included, so it equals a direct select whenever the
+    // one-hot pick has held for a cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            picked_offset_q <= 32'd0;
+            picked_trim_q   <= 32'd0;
+        end else begin
+            if (|(offset_pick & offset_hit)) begin
+                picked_offset_q <= acc_wdata;
+            end else begin
+                picked_offset_q <= offset_select;
+            end
+
+            if (|(trim_pick & ring_trim_hit)) begin
+                picked_trim_q <= acc_wdata;
+            end else if (|(trim_pick & servo_hit)) begin
+                picked_trim_q <= servo_trim_value;
+            end else begin
+                picked_trim_q <= trim_select;
+            end
+        end
     end
 
     // frame counts, saturating; a pulse in the cycle of a clear is kept
@@ -339,5 +386,7 @@ module regs_file
     assign tod_set         = tod_set_q;
     assign tod_set_pps     = tod_set_pps_q;
     assign tod_set_value   = {tod_seconds_wr, tod_fraction_wr};
+    assign picked_offset   = picked_offset_q;
+    assign picked_trim     = picked_trim_q;
 
 endmodule

@@ -15,8 +15,10 @@ module sched_top
 
     // registers
     input  logic [7:0]       modulation,
-    input  logic [7:0][31:0] offset,
-    input  logic [7:0][31:0] trim,
+    output logic [7:0]       offset_pick,
+    output logic [7:0]       trim_pick,
+    input  logic [31:0]      picked_offset,
+    input  logic [31:0]      picked_trim,
 
     // frame buffer descriptors
     output logic             desc_req,
@@ -117,8 +119,6 @@ module sched_top
     logic             load_adj;
     logic [31:0]      adj_next;
 
-    logic [31:0]      target_offset;
-    logic [31:0]      target_trim;
     logic [32:0]      target;
 
     logic [31:0]      alu_a;
@@ -153,16 +153,7 @@ module sched_top
     );
 
     // target offset - trim, on its own subtractor
-    always_comb begin
-        target_offset = 32'd0;
-        target_trim   = 32'd0;
-        for (int c = 0; c < 8; c++) begin
-            target_offset = target_offset | ({32{offset_pick_q[c]}} & offset[c]);
-            target_trim   = target_trim | ({32{trim_pick_q[c]}} & trim[c]);
-        end
-    end
-
-    assign target = {target_offset[31], target_offset} - {target_trim[31], target_trim};
+    assign target = {picked_offset[31], picked_offset} - {picked_trim[31], picked_trim};
 
     // 32-bit adder shared by the other steps
     assign alu_a = ({32{a_pick_q[A_M_LOW]}} & m_low_q)
@@ -262,10 +253,11 @@ module sched_top
         end
     end
 
-    // The offset and the trim multiplexers each take a one-hot copy of the
-    // carrier number, placed beside the register banks, in place of the binary
-    // carrier_q and its buffer tree across the die. Both are kept, because flat
-    // synthesis would otherwise merge the two equal registers into one.
+    // The register file selects the offset and the trim with one-hot copies of
+    // the carrier number, and registers them beside its banks. The target is
+    // read only in step 3, at least two cycles after the copies load. Both are
+    // kept, because flat synthesis would otherwise merge the two equal
+    // registers into one.
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -507,6 +499,8 @@ module sched_top
         end
     end
 
+    assign offset_pick  = offset_pick_q;
+    assign trim_pick    = trim_pick_q;
     assign desc_req     = desc_req_q;
     assign desc_carrier = carrier_q;
 

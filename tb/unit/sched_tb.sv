@@ -15,6 +15,10 @@ module sched_tb;
     logic [7:0]       modulation = '0;
     logic [7:0][31:0] offset = '0;
     logic [7:0][31:0] trim = '0;
+    logic [7:0]       offset_pick;
+    logic [7:0]       trim_pick;
+    logic [31:0]      picked_offset;
+    logic [31:0]      picked_trim;
     logic             desc_req;
     logic [2:0]       desc_carrier;
     logic             desc_ack = 1'b0;
@@ -41,6 +45,16 @@ module sched_tb;
         .rst_n_sync (rst_n)
     );
 
+    // register file's picked words, taken straight from the selected carrier
+    always_comb begin
+        picked_offset = '0;
+        picked_trim   = '0;
+        for (int c = 0; c < 8; c++) begin
+            if (offset_pick[c]) picked_offset = picked_offset | offset[c];
+            if (trim_pick[c]) picked_trim = picked_trim | trim[c];
+        end
+    end
+
     sched_top #(.CIC_ORDER(CIC)) dut (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -49,8 +63,10 @@ module sched_tb;
         .tick_time       (tick_time),
         .tick_span       (tick_span),
         .modulation      (modulation),
-        .offset          (offset),
-        .trim            (trim),
+        .offset_pick     (offset_pick),
+        .trim_pick       (trim_pick),
+        .picked_offset   (picked_offset),
+        .picked_trim     (picked_trim),
         .desc_req        (desc_req),
         .desc_carrier    (desc_carrier),
         .desc_ack        (desc_ack),
