@@ -67,6 +67,7 @@ module corr_top
     logic        fb_done_q;
     logic [5:0]  fb_count_q;
     logic [17:0] ticks_left_q;
+    logic        one_tick_left_q;
     logic        ticks_loaded_q;
     logic signed [13:0] relative_q;
     logic signed [17:0] arrival_sum_q;
@@ -141,14 +142,35 @@ module corr_top
     logic               fb_start;
     logic               collecting;
     logic               fb_take;
-    logic signed [13:0] relative_now;
+    logic               timed_out;
     logic               abort;
+    logic signed [13:0] relative_step;
+    logic signed [13:0] relative_wrap;
+    logic signed [13:0] relative_next;
+    logic signed [17:0] arrival_next;
 
-    assign fb_start     = fb_wait_q & ref_started_q & tick & (ticks_left_q == 18'd1) & (setup_q == 3'd0);
-    assign collecting   = fb_active_q | fb_start;
-    assign relative_now = fb_start ? -FB_LATENCY : relative_q;
-    assign abort        = collecting & (fb_in_reset | relative_now > FB_TIMEOUT);
-    assign fb_take      = collecting & fb_sample_valid & ~abort;
+    assign fb_start   = fb_wait_q & ref_started_q & one_tick_left_q & (setup_q == 3'd0) & tick;
+    assign collecting = fb_active_q | fb_start;
+
+    // The first cycle counts from -FB_LATENCY, which never times out, so the
+    // timeout compare reads relative_q and the tick only masks it.
+    assign timed_out = relative_q > FB_TIMEOUT;
+    assign abort     = collecting & (fb_in_reset | (~fb_start & timed_out));
+    assign fb_take   = collecting & fb_sample_valid & ~abort;
+
+    // form both arrival counts ahead of the tick and the take
+    assign relative_step = relative_q + 14'sd1;
+    assign relative_wrap = relative_q + 14'sd1 - TICK_LENGTH;
+
+    always_comb begin
+        if (fb_start) begin
+            relative_next = fb_take ? -FB_LATENCY + 14'sd1 - TICK_LENGTH : -FB_LATENCY + 14'sd1;
+        end else begin
+            relative_next = fb_take ? relative_wrap : relative_step;
+        end
+    end
+
+    assign arrival_next = fb_start ? arrival_sum_q + 18'(-FB_LATENCY) : arrival_sum_q + 18'(relative_q);
 
     // estimator
     logic        engine_start;
@@ -211,7 +233,7 @@ module corr_top
         .clk    (clk),
         .enable (fb_take | engine_fb_read),
         .write  (fb_take),
-        .addr   (fb_take ? {carrier_q, fb_count_q[4:0]} : engine_fb_addr),
+        .addr   ((fb_wait_q | fb_active_q) ? {carrier_q, fb_count_q[4:0]} : engine_fb_addr),
         .wdata  (fb_sample),
         .wmask  (4'hF),
         .rdata  (fb_rdata)
@@ -233,6 +255,7 @@ module corr_top
             fb_done_q        <= 1'b0;
             fb_count_q       <= 6'd0;
             ticks_left_q     <= 18'd0;
+            one_tick_left_q  <= 1'b0;
             ticks_loaded_q   <= 1'b0;
             relative_q       <= 14'sd0;
             arrival_sum_q    <= 18'sd0;
@@ -275,10 +298,12 @@ module corr_top
 
             // ticks to the feedback start
             if (setup_q == 3'd0 && fb_wait_q && !ticks_loaded_q) begin
-                ticks_left_q   <= {1'b0, scaled_q[39:23]} + 18'd1;
-                ticks_loaded_q <= 1'b1;
+                ticks_left_q    <= {1'b0, scaled_q[39:23]} + 18'd1;
+                one_tick_left_q <= (scaled_q[39:23] == 17'd0);
+                ticks_loaded_q  <= 1'b1;
             end else if (fb_wait_q && ref_started_q && tick && setup_q == 3'd0) begin
-                ticks_left_q <= ticks_left_q - 18'd1;
+                ticks_left_q    <= ticks_left_q - 18'd1;
+                one_tick_left_q <= (ticks_left_q == 18'd2);
             end
 
             // feedback samples and their arrival
@@ -287,11 +312,11 @@ module corr_top
                 fb_active_q <= 1'b1;
             end
             if (collecting) begin
-                relative_q <= relative_now + 14'sd1 - (fb_take ? TICK_LENGTH : 14'sd0);
+                relative_q <= relative_next;
             end
             if (fb_take) begin
                 fb_count_q    <= fb_count_q + 6'd1;
-                arrival_sum_q <= arrival_sum_q + 18'(relative_now);
+                arrival_sum_q <= arrival_next;
                 if (fb_count_q == 6'd31) begin
                     fb_active_q <= 1'b0;
                     fb_done_q   <= 1'b1;
