@@ -122,7 +122,7 @@ The conversion constant is 2.8e-6 high, which is below 2 ns over the window. The
      - bits 4:0 l*, bits 31:16 f
      - accepted captures only
    * - ``servo_trim_wr``, ``servo_trim_value``
-     - one pulse with the new trim
+     - one pulse on the carrier's bit of ``servo_trim_wr``, with the new trim
      - accepted captures only
 
 Accuracy

@@ -110,8 +110,7 @@ module cleburne_sla #(
     logic             tod_set;
     logic             tod_set_pps;
     logic [63:0]      tod_set_value;
-    logic             servo_trim_wr;
-    logic [2:0]       servo_trim_carrier;
+    logic [7:0]       servo_trim_wr;
     logic [31:0]      servo_trim_value;
 
     // register access from the ring
@@ -238,7 +237,6 @@ module cleburne_sla #(
         .tod_set_pps          (tod_set_pps),
         .tod_set_value        (tod_set_value),
         .servo_trim_wr        (servo_trim_wr),
-        .servo_trim_carrier   (servo_trim_carrier),
         .servo_trim_value     (servo_trim_value),
         .offset_pick          (offset_pick),
         .trim_pick            (trim_pick),
@@ -405,7 +403,6 @@ module cleburne_sla #(
         .fb_sample            (fb_sample),
         .fb_in_reset          (fb_in_reset),
         .servo_trim_wr        (servo_trim_wr),
-        .servo_trim_carrier   (servo_trim_carrier),
         .servo_trim_value     (servo_trim_value),
         .capture_busy         (capture_busy),
         .capture_done         (capture_done),

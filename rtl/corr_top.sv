@@ -40,8 +40,7 @@ module corr_top
     output logic [31:0]      capture_lag,
 
     // trim write port
-    output logic             servo_trim_wr,
-    output logic [2:0]       servo_trim_carrier,
+    output logic [7:0]       servo_trim_wr,
     output logic [31:0]      servo_trim_value
 );
 
@@ -73,7 +72,7 @@ module corr_top
     logic signed [17:0] arrival_sum_q;
     logic        engine_running_q;
 
-    logic        trim_wr_q;
+    logic [7:0]  trim_wr_q;
 
     assign arm_accept = capture_arm & ~busy_q;
 
@@ -260,10 +259,10 @@ module corr_top
             relative_q       <= 14'sd0;
             arrival_sum_q    <= 18'sd0;
             engine_running_q <= 1'b0;
-            trim_wr_q        <= 1'b0;
+            trim_wr_q        <= 8'd0;
         end else begin
             arm_ignored_q <= capture_arm & busy_q;
-            trim_wr_q     <= 1'b0;
+            trim_wr_q     <= 8'd0;
 
             // arm
             if (arm_accept) begin
@@ -342,7 +341,7 @@ module corr_top
                 busy_q           <= 1'b0;
                 done_q           <= 1'b1;
                 flags_q          <= {1'b0, engine_flags};
-                trim_wr_q        <= engine_flags[0];
+                trim_wr_q        <= engine_flags[0] ? 8'd1 << carrier_q : 8'd0;
             end
         end
     end
@@ -411,7 +410,6 @@ module corr_top
     assign capture_error        = error_q;
     assign capture_lag          = lag_q;
     assign servo_trim_wr        = trim_wr_q;
-    assign servo_trim_carrier   = carrier_q;
     assign servo_trim_value     = trim_value_q;
 
 endmodule

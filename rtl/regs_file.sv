@@ -32,8 +32,7 @@ module regs_file
     output logic [63:0]     tod_set_value,
 
     // servo trim port
-    input  logic            servo_trim_wr,
-    input  logic [2:0]      servo_trim_carrier,
+    input  logic [7:0]      servo_trim_wr,
     input  logic [31:0]     servo_trim_value,
 
     // scheduler's carrier
@@ -214,7 +213,7 @@ module regs_file
     for (genvar c = 0; c < 8; c++) begin : g_carrier
         assign offset_hit[c]    = write && bank == BANK_OFFSET && carrier == 3'(c);
         assign ring_trim_hit[c] = write && bank == BANK_TRIM && carrier == 3'(c);
-        assign servo_hit[c]     = servo_trim_wr && servo_trim_carrier == 3'(c);
+        assign servo_hit[c]     = servo_trim_wr[c];
 
         regs_word u_offset (
             .clk     (clk),

@@ -37,8 +37,7 @@ module corr_tb;
     logic [31:0]      capture_delay;
     logic [31:0]      capture_error;
     logic [31:0]      capture_lag;
-    logic             servo_trim_wr;
-    logic [2:0]       servo_trim_carrier;
+    logic [7:0]       servo_trim_wr;
     logic [31:0]      servo_trim_value;
 
     corr_top #(.CIC_ORDER(CIC_ORDER)) dut (
@@ -67,7 +66,6 @@ module corr_tb;
         .capture_error        (capture_error),
         .capture_lag          (capture_lag),
         .servo_trim_wr        (servo_trim_wr),
-        .servo_trim_carrier   (servo_trim_carrier),
         .servo_trim_value     (servo_trim_value)
     );
 
@@ -153,9 +151,11 @@ module corr_tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (rst_n && servo_trim_wr) begin
-            trim[servo_trim_carrier] <= servo_trim_value;
-            trim_writes = trim_writes + 1;
+        for (int c = 0; c < 8; c++) begin
+            if (rst_n && servo_trim_wr[c]) begin
+                trim[c] <= servo_trim_value;
+                trim_writes = trim_writes + 1;
+            end
         end
         if (rst_n && capture_arm_ignored) begin
             ignored_pulses = ignored_pulses + 1;
