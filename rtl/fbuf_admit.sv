@@ -64,6 +64,7 @@ module fbuf_admit
     state_t      state_q;
     logic [4:0]  step_q;
     logic [2:0]  carrier_q;
+    logic [1:0]  read_bank_q;
     logic [11:0] count_q;
     logic        bad_length_q;
     logic        valid_q;
@@ -154,7 +155,7 @@ module fbuf_admit
     // waiting for the first, so that the commit stays within 40 cycles of the header.
     assign read_req   = (state_q == RUN) && (step_q == 5'd18 || step_q == 5'd19) && has_tail_q
                         && store_idle && !read_count_q[1];
-    assign read_addr  = {carrier_q, tail_word + {7'd0, read_count_q[0]}};
+    assign read_addr  = {read_bank_q, carrier_q[0], tail_word + {7'd0, read_count_q[0]}};
     assign data_valid = read_pipe_q[2];
     assign read_word  = rdata[carrier_q[2:1]];
 
@@ -336,6 +337,17 @@ module fbuf_admit
         .gclk    (gclk)
     );
 
+    // The SRAM bank of the tail read takes its own copy of the carrier's upper
+    // bits, away from the buffer tree of carrier_q to the queue selects. Both
+    // are kept, because flat synthesis would otherwise merge the copy.
+    (* keep *)
+    always_ff @(posedge gclk) begin
+        if (take_header) begin
+            carrier_q   <= head_data[2:0];
+            read_bank_q <= head_data[2:1];
+        end
+    end
+
     always_ff @(posedge gclk) begin
         // Only this unit's own commit moves the carrier's write pointer and dibit
         // count, so they are sampled every cycle, from the timestamp word on.
@@ -343,7 +355,6 @@ module fbuf_admit
         queue_dibits_q <= queue_dibits[carrier_q];
 
         if (take_header) begin
-            carrier_q    <= head_data[2:0];
             count_q      <= head_data[27:16];
             bad_length_q <= (head_data[27:16] == 12'd0) || (head_data[27:16] > RING_DIBITS);
         end
