@@ -45,8 +45,20 @@ Sign-off of the second whole run (r11, ``runs/r11_signoff_second.rst``) missed s
    * - b16fc0b
      - ``u_tbase.u_tick.tick`` to the CR_FB address, -1.295 ns
      - The correlator gets its own tick flip-flop.
+   * - 4b6d441
+     - ``u_sched.trim_pick_q`` and ``offset_pick_q`` to ``u_sched.w_low_q``, -3.115 ns at placement after the changes above (the tail of the -1.681 ns path in r11)
+     - The register file registers the picked offset and trim, each taking the value that the picked register takes at the same edge (ring write, else servo, else the word). The target is read only in step 3, two cycles after the picks load.
+   * - 526e409
+     - tick to the CR_FB address, -1.295 ns, and to ``relative_q``, -0.814 ns
+     - ``fb_start`` is the tick and registered flags only, the timeout compare reads ``relative_q``, and both candidates are formed from registers.
+   * - 85a3eca
+     - ``capture_last_carrier`` to the picked trim, -1.98 ns at placement after 4b6d441
+     - The servo's trim write is a one-hot pulse of the carrier.
+   * - 8d70ee1
+     - ``commit_carrier`` to FB3's clock-gate enable, -0.60 ns at placement
+     - A kept copy of the bank register drives the tail read's bank bits.
 
-Every change but two keeps each port cycle for cycle. The correlator's done and trim write come one cycle later (517f763), and the admission's clock runs one internal cycle longer after reset (ae98bc6). The frame buffer and correlator changes were run beside the frozen RTL under all eight testbench runs, comparing every output on every edge of the three clocks, with no mismatch; the scheduler and time base were compared the same way at unit level on random inputs (12 million cycles for the scheduler, four million a seed for the time base).
+Every change but two keeps each port cycle for cycle, and 4b6d441 to 8d70ee1 were compared with the RTL before them in the same way (the register file and scheduler over 4 seeds of 2 million cycles, the correlator over 26 million cycles with 159 aborted captures), each harness also failing once on a deliberately broken copy. The correlator's done and trim write come one cycle later (517f763), and the admission's clock runs one internal cycle longer after reset (ae98bc6). The frame buffer and correlator changes were run beside the frozen RTL under all eight testbench runs, comparing every output on every edge of the three clocks, with no mismatch; the scheduler and time base were compared the same way at unit level on random inputs (12 million cycles for the scheduler, four million a seed for the time base).
 
 Checks
 ------
@@ -69,10 +81,13 @@ Both RTLs were placed with the flow of c5eb299 (wire estimates held to sign-off'
    * - frozen (r13's placement)
      - -5.66
      - -910.99
-   * - with the changes above
+   * - with the changes up to b16fc0b and 6edfc10
      - -3.11
      - -82.32
+   * - with all the changes above
+     - -2.43
+     - -67.4
 
-The worst paths left at placement run from ``u_sched.trim_pick_q`` to ``u_sched.w_low_q``: the one-hot select of the eight carriers' trims from the register file, about 2.7 ns of wire away, into a 32-bit subtractor. The frame buffers' SRAM clock-gate enables (-1.221 ns in r11) and the correlator's error through the trim select were not changed.
+After the first set, the worst paths ran from ``u_sched.trim_pick_q`` to ``u_sched.w_low_q``: the one-hot select of the eight carriers' trims from the register file, about 2.7 ns of wire away, into a 32-bit subtractor. 4b6d441 to 8d70ee1 took that path to +2.84 ns. The worst path left is ``u_fbuf.u_admit.step_q`` to FB3's clock-gate enable (-2.43 ns): about 6.7 ns of step decode, read request and arbiter, then about 7 ns of wire to the corner macro. Others left: ``tod_set_pps`` into the 1PPS error and spread registers (-1.75 and -1.12 ns), the admission's ``ahead_q`` (-1.12 ns), ``horner_k_q`` (-0.95 ns) and the captured carrier into the CR_REF address (-0.79 ns). A trial with four copies of each 1PPS load flag gained nothing within the placement spread and was left out.
 
 Not run: no layout of the changed RTL has been routed or signed off yet, so none of these figures is sign-off's. The placement figures moved by up to 1 ns between two placements of nearly the same RTL, so they show the direction, not the final slack.
