@@ -242,3 +242,4 @@ The setup changes made after the freeze (runs/r15_rtl_setup_fixes.rst) rest on t
 - The time base applies an accepted 1PPS edge through its output ``acc`` in the next cycle, so ``acc_q`` does not hold the time of day in that cycle. Only ``acc`` is read.
 - The duplicated registers (the carrier selects, the time-set pulse, the tick) stay separate only because each copy is kept. Synthesis merged copies that were not all kept.
 - The frame buffer and correlator changes were compared with the frozen RTL over the eight testbench runs, and the scheduler and time base at unit level on random inputs. No layout of the changed RTL has been routed yet.
+- The register file's picked offset and trim take a ring or servo write to the picked carrier in the cycle of the write. The testbench almost never writes the picked carrier in the cycle before the scheduler's step 3, so a fault in that bypass would pass the bench. Only the side-by-side run covers it.
