@@ -156,3 +156,23 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      - router 60,708 to 0 in nine iterations
      -
      - r14_eco_routing.rst
+   * - r15
+     - 1d2244b
+     - RTL changes for setup; testbench, mutants, placement
+     - -2.43 at placement, ideal clocks (frozen RTL -5.66)
+     - -67.4
+     -
+     - not routed
+     -
+     -
+     - r15_rtl_setup_fixes.rst
+   * - r16
+     - c67c340
+     - tree and its repair, changed RTL
+     - -2.18 after the tree's repair (placement estimate)
+     - -12.59
+     - +0.15
+     - not routed
+     -
+     -
+     - r16_new_rtl_tree_repair.rst
