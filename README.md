@@ -4,7 +4,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 
 ![Routed layout, coloured by unit](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um, which the floorplan now takes from the settings. After the freeze the RTL was changed at sixteen setup paths that sign-off of the second whole run or the placement after it named, with the testbench, the mutants and side-by-side runs against the RTL before each change passing; at placement core_clk went from -5.66 to -2.43 ns at ss (runs/r15_rtl_setup_fixes.rst). The last sign-off run is still the second whole run (runs/r11_signoff_second.rst), which ends in SIGNOFF FAIL: setup at ss misses by 1.88 ns, recovery by 0.97 ns, core_clk's insertion delay by 0.23 ns at ss, and 8 routing markers, 4 DRC markers, 2 LVS shorts and 23 antenna nets remain. Since then the flow's wire estimates are held to sign-off's extraction (runs/r13_flow_against_signoff.rst), the released core reset is built as a tree, the tree's levels carry lighter loads, and the ECO stage routes cleanly on r11's layout (runs/r14_eco_routing.rst), but the third run of the flow stopped in global routing (GRT-0183) and no layout with these changes has been routed or signed off. The hand-off views are built by corner and were read back once (runs/r12_views_readback.rst). The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um, which the floorplan now takes from the settings. After the freeze the RTL was changed at sixteen setup paths that sign-off of the second whole run or the placement after it named, with the testbench, the mutants and side-by-side runs against the RTL before each change passing; at placement core_clk went from -5.66 to -2.43 ns at ss (runs/r15_rtl_setup_fixes.rst). The last sign-off run is still the second whole run (runs/r11_signoff_second.rst), which ends in SIGNOFF FAIL: setup at ss misses by 1.88 ns, recovery by 0.97 ns, core_clk's insertion delay by 0.23 ns at ss, and 8 routing markers, 4 DRC markers, 2 LVS shorts and 23 antenna nets remain. Since then the flow's wire estimates are held to sign-off's extraction (runs/r13_flow_against_signoff.rst), the released core reset is built as a tree, the tree's levels carry lighter loads, and the ECO stage routes cleanly on r11's layout (runs/r14_eco_routing.rst), but the third run of the flow stopped in global routing (GRT-0183), and a run of the changed RTL reached the tree's repair with 12 failing endpoints at ss on placement estimates (runs/r16_new_rtl_tree_repair.rst). No layout with these changes has been routed or signed off. The hand-off views are built by corner and were read back once (runs/r12_views_readback.rst). The open items are in `signoff/pending`.
 
 ## Targets and results
 
