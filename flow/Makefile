@@ -97,12 +97,12 @@ $(eval $(call stage,3_2_stitch,3_1_global,scan_stitch))
 $(eval $(call stage,3_3_place,3_2_stitch,detail_place,$(TIMED)))
 $(eval $(call stage,4_1_cts,3_3_place,cts,$(TIMED)))
 $(eval $(call stage,4_2_repair,4_1_cts,cts_repair,$(TIMED)))
-$(eval $(call stage,5_1_grt,4_2_repair,global_route,$(TIMED)))
+$(eval $(call stage,5_1_grt,4_2_repair,global_route,$(TIMED) $(FLOW)/pin_tips.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_CORES) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION),$(ROUTE_OPENROAD)))
 # The ECO repairs what extraction with sign-off's rules shows on the routed layout. The
 # antenna round runs in a session of its own, since a second detailed routing in the ECO's
 # session stops on the congested guides that its incremental global routing leaves.
-$(eval $(call stage,5_3_eco,5_2_route,eco,$(TIMED) $(FLOW)/route_retry.tcl ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
+$(eval $(call stage,5_3_eco,5_2_route,eco,$(TIMED) $(FLOW)/route_retry.tcl $(FLOW)/pin_tips.tcl ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
 $(eval $(call stage,5_4_antenna,5_3_eco,antennas,$(FLOW)/route_retry.tcl ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
 $(eval $(call stage,6_final,5_4_antenna,final))
 

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] constraints.tcl]
 source [file join [file dirname [info script]] route_retry.tcl]
+source [file join [file dirname [info script]] pin_tips.tcl]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set route_adjustments [dict replace $route_adjustments met1 0.35]
@@ -99,6 +100,9 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# Keep the reset bars' ends off the gcell lines (DRT-1231). A cell moved here counts as
+# changed below, so its nets are routed again.
+clear_pin_tips [$block getInsts]
 check_placement -verbose
 
 set changed {}

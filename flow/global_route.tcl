@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] pin_tips.tcl]
 
 # Route signals on met1 to met4 and clocks on met3 and met4; met5 carries power only
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -62,6 +63,21 @@ check_placement -verbose
 # repairs what the routed wires still break.
 set antenna_ratio_margin 10
 repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
+# Repair the slew and load that the diodes add. In r17 the ECO found 952 slew violations
+# on the extracted wires, 338 of them at diode pins, up to 5.95 ns against 0.75 on nets
+# whose repair ran before their diodes were put in. Placement estimates keep this pass to
+# minutes; on the global routes it took over an hour (r16).
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
+legalize_new_cells
+
+# Keep the reset bars' ends off the gcell lines, so that the ECO's and the antenna stage's
+# routing can reach them (DRT-1231).
+clear_pin_tips [$block getInsts]
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt
 check_placement -verbose
 
 # Report the routes that cross an SRAM. The SRAMs obstruct met1 to met3 almost edge to
