@@ -193,13 +193,13 @@ Each stage reads the database of the stage before it and writes its own, so a ru
      - reads the constraints again with the tree built, repairs slew and load, then setup at ss and hold with 0.15 ns of margin, and legalizes
    * - 5_1_grt
      - ``flow/global_route.tcl``
-     - routes globally on met1 to met4 (clocks on met3 and met4), with 50 congestion rounds and 35% of met1, 35% of met2 and 10% of met3 and met4 reserved for the detailed router, repairs setup and hold on the global routes, repairs antennas with jumpers and then diodes at a margin of 10%, and lists any route across an SRAM. Slew and load are repaired in the ECO on extracted wires. Placement reads 45% for met1, and with that reservation global routing overflowed at the mouth of the east gap between FB2 and FB3 (runs/r17_third_whole_run.rst)
+     - routes globally on met1 to met4 (clocks on met3 and met4), with 50 congestion rounds and 35% of met1, 35% of met2 and 10% of met3 and met4 reserved for the detailed router, repairs setup and hold on the global routes, repairs antennas with jumpers and then diodes at a margin of 10%, repairs the slew and load that the diodes add on placement estimates, moves or mirrors every sdfrtp cell whose RESET_B bar ends within 0.145 um past a gcell line (below), and lists any route across an SRAM. Slew and load on the routed wires are repaired in the ECO. Placement reads 45% for met1, and with that reservation global routing overflowed at the mouth of the east gap between FB2 and FB3 (runs/r17_third_whole_run.rst)
    * - 5_2_route
      - ``flow/detail_route.tcl``
      - routes in detail with a fixed seed and lists the antenna violations
    * - 5_3_eco
      - ``flow/eco.tcl``
-     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, and routes their nets again. It extracts with sign-off's rules and puts the router's wires back after extraction, whose rewritten wires the router misread as diagonal (DRT-1010, runs/r14_eco_routing.rst). The antenna violations of its new wires are left to the next stage, since a second detailed routing in its session stops on DRT-0352
+     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, clears the reset bars' ends off the gcell lines again, and routes their nets again. It extracts with sign-off's rules and puts the router's wires back after extraction, whose rewritten wires the router misread as diagonal (DRT-1010, runs/r14_eco_routing.rst). The antenna violations of its new wires are left to the next stage, since a second detailed routing in its session stops on DRT-0352
    * - 5_4_antenna
      - ``flow/antennas.tcl``
      - repairs the antenna violations on the routed wires and routes around the diodes, in up to two rounds of up to ten router iterations
@@ -209,6 +209,8 @@ Each stage reads the database of the stage before it and writes its own, so a ru
    * - views
      - ``flow/views.tcl``, ``flow/views_liberty.tcl``
      - writes the netlist, the abstract LEF, the SPEF, the SDC of each mode, a Liberty view of each corner in its own session, and the GDS
+
+The detailed router works in boxes whose edges lie on the gcell grid (6.9 um). When it starts on a layout that already has wires, as the ECO and the antenna stage do, its first pass takes every pin that a wire of a net in its box touches, and stops with DRT-1231 if none of that pin's access points lies inside the box. The RESET_B pin of the sdfrtp cells is a met1 bar whose access points lie near its ends, and where its east end passes a gcell line by 55 nm the via on its east access point reaches over the line. Each of the five DRT-1231 stops in r11 and r17 was such a pin. ``flow/pin_tips.tcl`` moves such a cell by one to three sites along its row, or mirrors it in place; on r17's routed layout it found 527 such pins, moved 490 cells and mirrored 37, with none left and the placement legal, and a detailed routing of that layout then passed its first pass over the whole die without DRT-1231 (runs/r18_fourth_whole_run.rst).
 
 The flow's repair sessions load the slow and fast corners together. In such a session a generated txclk clock takes the fast corner's latency against slow data, so the flow leaves the lane windows out of its repair. Setup from ``scan_en`` and ``test_mode`` is left out too, since both are static in functional operation. Sign-off and the lane skew report time the lanes one corner at a time.
 

@@ -65,13 +65,24 @@ set antenna_ratio_margin 10
 repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 
-# Repair the slew and load that the diodes add. In r17 the ECO found 952 slew violations
-# on the extracted wires, 338 of them at diode pins, up to 5.95 ns against 0.75 on nets
-# whose repair ran before their diodes were put in. Placement estimates keep this pass to
-# minutes; on the global routes it took over an hour (r16).
+# Repair slew and load on the global routes, diodes included. In r17 the ECO found 952
+# slew violations on the extracted wires, 338 of them at diode pins, up to 5.95 ns against
+# 0.75. Placement estimates miss most of them (62 found in r18's first try, 829 left on the
+# global routes), and repair on the global routes' own estimate took over an hour (r16) or
+# stopped on GRT-0183 in the incremental router. The global routes' parasitics are
+# therefore written and read back as SPEF, and the nets that repair changes are estimated
+# from placement: on r18's global routes this took 36 s and left 151 of 768 violations,
+# with setup at ss from -1.30 to -0.14 ns. Setup and hold are then repaired on the same
+# parasitics.
 global_route -start_incremental
+estimate_parasitics -global_routing -spef_file $::env(REPORTS)/5_1_grt.spef
 estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORTS)/5_1_grt_$corner.spef
+}
 repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -max_iterations $route_setup_iterations
+repair_timing -hold -hold_margin $hold_repair_margin
 legalize_new_cells
 
 # Keep the reset bars' ends off the gcell lines, so that the ECO's and the antenna stage's
