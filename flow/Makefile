@@ -103,7 +103,7 @@ $(eval $(call stage,5_2_route,5_1_grt,detail_route,$(TIMED) ROUTE_CORES=$(ROUTE_
 # antenna round runs in a session of its own, since a second detailed routing in the ECO's
 # session stops on the congested guides that its incremental global routing leaves.
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(TIMED) $(FLOW)/route_retry.tcl $(FLOW)/pin_tips.tcl ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
-$(eval $(call stage,5_4_antenna,5_3_eco,antennas,$(FLOW)/route_retry.tcl ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
+$(eval $(call stage,5_4_antenna,5_3_eco,antennas,$(FLOW)/route_retry.tcl $(FLOW)/pin_tips.tcl ROUTE_CORES=$(ROUTE_CORES),$(ROUTE_OPENROAD)))
 $(eval $(call stage,6_final,5_4_antenna,final))
 
 # Hand-off views: netlists, abstract, then parasitics, Liberty and constraints by corner
