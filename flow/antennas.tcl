@@ -9,6 +9,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Repair and route again until the rule is met or the rounds run out. Each round reroutes
 # only around the new diodes.
 set antenna_route_end_iteration 10
+# The number of reset bars that end within tip_limit past a gcell line (flow/pin_tips.tcl)
+proc count_pin_tips {insts} {
+    set lines [pin_tip_lines]
+    set count 0
+    foreach inst $insts {
+        if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+        if {[pin_tip_found $lines $inst 0]} { incr count }
+    }
+    return $count
+}
+
 # repair_antennas legalizes the whole layout for its diodes, and the legalizer turns every
 # cell that clear_pin_tips mirrored back to its row's orientation, under its wires. All
 # placed cells are therefore locked while it runs.

@@ -61,6 +61,9 @@ proc report_corners {stage} {
     report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS)/5_3_eco_${stage}_drv.rpt
 }
 
+# Nets that repair changes have no extraction: estimate them from placement. The estimate
+# is set before the extracted SPEF is read, which then stands for every other net.
+estimate_parasitics -placement
 extract_corners 5_3_eco_before
 report_corners before
 
@@ -80,7 +83,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew and load, then setup at ss and hold at both corners, on the extracted wires
-global_route -start_incremental
 repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 set eco_hold_margin 0.05
@@ -130,8 +132,15 @@ dict for {name net} $nets {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $nets] nets to route again"
+
+# Route every net globally again, as global routing does. Incremental global routing adds
+# the changed nets to a grid that the others already fill, and east of the core's centre
+# it sent them round the congestion: in r18 a net whose pins span 485 by 62 um got guides
+# over 1,290 by 1,297 um and 1.24 pF, and setup at ss went from -0.015 ns after repair to
+# -4.593 ns after routing. A full global routing of r18's routed layout gave the same net
+# guides within 711 by 338 um. The routed nets keep their wires.
 set eco_route_end_iteration 8
-global_route -end_incremental -allow_congestion
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
 
 route_again -or_seed 1 -droute_end_iter $eco_route_end_iteration \
     -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1

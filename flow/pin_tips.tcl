@@ -12,9 +12,7 @@
 # clear_pin_tips moves each such cell by one to three sites along its row to a free place
 # where no listed pin ends within tip_limit of a gcell line, or else mirrors it in place,
 # and reports the cells left. It reads the gcell grid of the block, so it runs after global
-# routing. detailed_placement turns every mirrored cell that is not locked back to its
-# row's orientation, so it runs after the last legalization of a stage, and later stages
-# lock the placed cells around any legalization.
+# routing.
 
 # Master pattern and pin of the pins whose access points lie at the bar's ends only
 set tip_pins {sky130_fd_sc_hd__sdfrtp_* RESET_B}
@@ -56,17 +54,6 @@ proc pin_tip_found {lines inst dx} {
         if {[pin_tip_at $lines [expr {[$box xMin] + $dx}] [expr {[$box xMax] + $dx}]]} { return 1 }
     }
     return 0
-}
-
-# The number of listed pins that end within tip_limit past a gcell line
-proc count_pin_tips {insts} {
-    set lines [pin_tip_lines]
-    set count 0
-    foreach inst $insts {
-        if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
-        if {[pin_tip_found $lines $inst 0]} { incr count }
-    }
-    return $count
 }
 
 proc clear_pin_tips {insts} {
