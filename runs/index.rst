@@ -186,3 +186,13 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      - see the record
      -
      - r17_third_whole_run.rst
+   * - r18
+     - 7b7257f, from global routing on 1800951
+     - whole run (make signoff) to the antenna stage, whose end failed on a script edited while it ran
+     - -0.02 after the tree's repair (placement estimate); -4.593 after the ECO's routing (sign-off's extraction)
+     - -0.09; -64.04
+     - +0.131 at ff
+     - 0
+     - not reached
+     -
+     - r18_fourth_whole_run.rst
