@@ -133,14 +133,16 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to route again"
 
-# Route every net globally again, as global routing does. Incremental global routing adds
-# the changed nets to a grid that the others already fill, and east of the core's centre
-# it sent them round the congestion: in r18 a net whose pins span 485 by 62 um got guides
-# over 1,290 by 1,297 um and 1.24 pF, and setup at ss went from -0.015 ns after repair to
-# -4.593 ns after routing. A full global routing of r18's routed layout gave the same net
-# guides within 711 by 338 um. The routed nets keep their wires.
+# Route every net globally again, the nets with least slack first. Incremental global
+# routing adds the changed nets to a grid that the others already fill, and east of the
+# core's centre it sent them round the congestion: in r18 a net whose pins span 485 by
+# 62 um got guides over 1,290 by 1,297 um and 1.24 pF, and setup at ss went from -0.015 ns
+# after repair to -4.593 ns after routing. A plain full global routing (r18e) sent another
+# net round instead (0.978 pF, -7.924 ns). With the critical nets first, each of the four
+# nets stayed within 152 um of its pins' box. The routed nets keep their wires.
 set eco_route_end_iteration 8
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -critical_nets_percentage $route_critical_nets
 
 route_again -or_seed 1 -droute_end_iter $eco_route_end_iteration \
     -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1

@@ -21,7 +21,8 @@ foreach {layer adjustment} $route_adjustments {
 # Route. Overflow left after the iterations is reported and left to the detailed router,
 # whose violations sign-off judges. Ten congestion iterations left routes across FB0 and
 # CR_REF on met1 and met2, which the detailed router cannot take back.
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose \
+    -critical_nets_percentage $route_critical_nets
 
 # Legalize what repair added. A buffer that repair puts on a long wire over an SRAM can lie
 # farther from a free site than the placer's default reach, so a failure is retried wider.
@@ -74,7 +75,6 @@ check_placement -verbose
 # from placement: on r18's global routes this took 36 s and left 151 of 768 violations,
 # with setup at ss from -1.30 to -0.14 ns. Setup and hold are then repaired on the same
 # parasitics.
-global_route -start_incremental
 estimate_parasitics -global_routing -spef_file $::env(REPORTS)/5_1_grt.spef
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -88,8 +88,14 @@ legalize_new_cells
 # Keep the reset bars' ends off the gcell lines, so that the ECO's and the antenna stage's
 # routing can reach them (DRT-1231).
 clear_pin_tips [$block getInsts]
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt
 check_placement -verbose
+
+# Route every net globally again, the nets with least slack first. Incremental routing of
+# the changed nets sent some of them round the congestion east of the core's centre
+# (r18: one net's guides reached the core's north-east corner, and setup on the global
+# routes went from -1.56 to -3.75 ns).
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt -critical_nets_percentage $route_critical_nets
 
 # Report the routes that cross an SRAM. The SRAMs obstruct met1 to met3 almost edge to
 # edge, so such a route ends as shorts on the macro's inner metal. The inset of two gcells

@@ -79,6 +79,9 @@ set min_routing_layer met1
 set max_routing_layer met4
 set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set route_congestion_iterations 50
+# Share of nets, the least slack first, that global routing routes ahead of the rest, so
+# that congestion does not send them round (runs/r18_fourth_whole_run.rst)
+set route_critical_nets 10
 set sram_route_inset 14.0
 set route_end_iteration 30
 set antenna_rounds 2
