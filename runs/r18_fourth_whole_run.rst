@@ -76,3 +76,69 @@ The worst paths after the ECO are eight endpoints of the ring port's read hold (
 The gain buffer's net (net1263) has five loads within 485 by 62 um, but the ECO's incremental global routing gave it guides over 1,290 by 1,297 um, from y 290 to 1,587 um, nearly the core's height. Its guides after the global routing stage already reached 1,132 um for loads below 670 um, and ``net2365``, a net that the global routing stage's SPEF repair made, had guides to the core's north-east corner (3,153, 1,594 um) for loads within 1,948 to 2,781 by 564 to 660 um. Incremental global routing adds the changed nets to a grid that the other nets already fill, without rerouting those, and east of the core's centre it sent them round. Reserving less of each layer for that session did not change these guides (same guides with 0% reserved); a full global routing of r18's routed layout, 50 rounds, gave net1263 guides within 711 by 338 um and net2365 within 842 by 297 um.
 
 The ECO therefore routes every net globally again after its repair (2d4993a), and sets placement estimates before it reads its SPEF, so that the nets that repair makes have parasitics. r18e is that ECO on r18's routed layout, in a worktree whose build folder holds copies of r18's stages up to detailed routing; it resumes r18 from the ECO on 2d4993a. The global routing stage's own incremental routing after its repair is left as it is for r18e, so that r18e's stages up to detailed routing stay r18's.
+
+r18e: the ECO with a full global routing
+----------------------------------------
+
+``make signoff NUM_CORES=8`` in a worktree on 2d4993a whose build folder held copies of r18's stages and stamps up to detailed routing; it resumed at the ECO at 08:50.
+
+- ECO, 50 min: the same sign-off extraction as r18 (setup at ss -3.353 ns); repair: 309 slew and 3 load violations, 95 buffers on 232 nets, 101 resized, setup +0.006 ns with placement estimates for the changed nets; 640 cells changed and 1,468 nets routed again, 21,553 -> 0 violations in 7 iterations, no DRT-1231. After routing: setup at ss -7.924 ns (TNS -98.06 ns), hold +0.132 ns at ff, 272 nets over the antenna rule.
+
+The full global routing kept net1263 short but sent another: ``_052989_``, the 430 um net from the resized ``_128028_`` to ``gain2090``, came out at 0.978 pF with 5.67 ns of wire delay, on the same ring port read hold endpoints. Neither incremental nor full global routing knows which nets are critical. With ``-critical_nets_percentage 10`` (a full routing of r18e's ECO layout with the four nets' wires taken up, 4 threads, 4 minutes), every one of them kept within 152 um of its pins' box:
+
+.. list-table:: Guides of the detoured nets (um)
+   :header-rows: 1
+
+   * - Net
+     - Pins' box
+     - r18 ECO (incremental)
+     - r18e ECO (full)
+     - full, critical 10%
+   * - net1263
+     - 485 x 62
+     - 1,290 x 1,297
+     - 711 x 338 (trial)
+     - 490 x 110
+   * - net2365
+     - 833 x 96
+     - 1,587 x 1,035 (global routing stage)
+     - 842 x 297 (trial)
+     - 366 x 124
+   * - _052989_
+     - 431 x 24
+     - 235 x 69 (not rerouted)
+     - 0.978 pF
+     - 442 x 152
+
+Global routing and the ECO now route the least-slack 10% of the nets first, and the global routing stage routes in full after its SPEF repair (065cd1b). This is judged at global routing in a trial from r18's tree repair (below) and has not been routed in detail.
+
+Trial: global routing with the critical nets first
+--------------------------------------------------
+
+``flow/global_route.tcl`` of 065cd1b on r18's tree-repaired database (4 threads, 09:59 to 10:47, outside make). The first routing took 14 min 29 s at 4 threads, no overflow, and gave the same slack before repair as r18 (-1.16 ns, TNS -29.94 ns on the global routes' estimate). After the SPEF repair (497 slew and 3 load violations, 225 buffers on 324 nets), the reset bars (528, 491 moved, 37 mirrored) and the full routing with the critical nets first, the global routes' estimate read:
+
+.. list-table:: After the global routing stage, on the global routes' estimate, ss and ff
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Slew violations
+   * - r17 (repair on the global routes' estimate only)
+     - -1.56
+     - -31.71
+     - +0.14
+     - 829 (r18's first try, same flow up to the diodes)
+   * - r18 (SPEF repair, incremental routing of the changed nets)
+     - -3.75
+     - -26.42
+     - +0.15
+     - 609
+   * - trial (SPEF repair, full routing with the critical 10% first)
+     - -1.00
+     - -23.78
+     - +0.14
+     - 617
+
+The slew violations that the SPEF repair removes come back once the changed nets are routed: they are left to the ECO on the extracted wires. Not routed in detail.
