@@ -196,3 +196,13 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      - not reached
      -
      - r18_fourth_whole_run.rst
+   * - r18e
+     - r18 to detailed routing, then 2d4993a from the ECO
+     - whole run resumed at the ECO with a full global routing; sign-off (SIGNOFF FAIL) and own checks
+     - -7.689 (sign-off, func ss)
+     - -72.81
+     - met
+     - 0
+     - see the record
+     -
+     - r18_fourth_whole_run.rst

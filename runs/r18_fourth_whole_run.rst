@@ -142,3 +142,20 @@ Trial: global routing with the critical nets first
      - 617
 
 The slew violations that the SPEF repair removes come back once the changed nets are routed: they are left to the ECO on the extracted wires. Not routed in detail.
+
+r18e sign-off
+-------------
+
+r18e's make went on from the ECO (50 min) through the antenna stage (45 min: 272 nets over the rule, 665 diodes, 0 router violations after 10 iterations, 1 net left), fill and checks (1 min), the views (14 min) and ``signoff run signoff/cleburne_sla.toml`` (10:40 to about 12:10), then the project's own checks. The verdict is SIGNOFF FAIL. Checks that did not pass (figures from ``build/signoff/full``):
+
+- slack: setup func ss -7.6892 ns, ``u_ring.u_port.access_q[33]`` to ``u_ring.u_port.rdata_hold[17]``, 83 of 33,878 endpoints, TNS -72.81 ns. Hold in both modes and at every corner, recovery and removal pass; shift setup passes. The recovery row of the pending list was removed, since nothing fails under it.
+- electrical: slew over 0.75 ns on 966 pins at ss, 429 at tt and 212 at ff (worst ``gain2090/A`` 7.197 ns at ss); capacitance over on 10 pins at ss and 2 at tt (worst ``_128028_/X`` 958.6 fF against 495.3 fF). These are the nets that the ECO's global routing sent round.
+- routing and lvs: one open, ``core_clk_root``: ``core_clk_trunk_0/X`` does not reach ``core_clk_tree_1/A``; parasitics: that net's parasitics are partial at every corner. The trunk buffer and the first tree buffer stood at the same places in every stage from detailed routing on; the cause was not found in this session.
+- clocks: clock pin slew at tt up to 168.73 ps against 150 ps on 31 of 15,516 pins (worst ``u_ring_rst.stage_q[0]/CLK``), both modes.
+- antenna: 1 net, ``net11370`` on met4 at FB1's ``din0[13]``, ratio 8,805.73 against 7,494.56.
+- rtl: the final netlist against the RTL: 209 registers' next states differ, 522 registers and 12 FB ``wmask0`` inputs have no partner, 26 undecided; all in units changed after the freeze (time base accumulate and 1PPS, scheduler, FIR accumulators, shaping MAC). ``equiv`` (the synthesized netlist) passes. Not analysed in this session.
+- power and ir pass, and their pending rows were removed: 132 mW in all; static drop 6.54 mV (0.36%) on VDD and 6.61 mV (0.37%) on VSS, with each rail fed at its 114 strap ends. The figure is plausible: 73 mA per rail over 57 met5 straps is about 1.3 mA a strap, and a 3.1 mm strap of 1.6 um met5 (about 55 ohm) fed at both ends and loaded evenly drops I R / 8, about 9 mV, before the met4 mesh shares the load. The SRAMs' power is what their Liberty states, so these are estimates.
+
+Passing: lock, design, size, bench, structure, coverage, equiv, crossings, grid, mutants (26 of 30, as before), gatesim, placement, macros, corners, exceptions, constrained, sdc, hold, and the DRC result is in the table of the README once its run ended.
+
+Own checks on r18e's final layout (``make -k own-checks``, run beside the DRC): core_clk insertion at ss 2.473 to 3.132 ns with skew 0.660 ns (FAIL against 0.6 ns; the root net is open, so its delay is from partial parasitics), at tt 1.386 to 1.725 ns (skew 0.339 ns) and at ff 0.927 to 1.140 ns (skew 0.213 ns), both PASS. Lanes: worst data-to-txclk offset 0.104 ns at ss and 0.030 ns at ff, txclk spread 0.410 and 0.132 ns, PASS.

@@ -2,9 +2,9 @@
 
 cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site exciter. It holds voice frames that carry 64-bit GPS launch times for up to 800 ms, shapes each frame's dibits at its launch time into C4FM or CQPSK complex baseband for eight carriers, and sends each carrier to the digital upconverter on its own DDR lane at 20.736 Msps. A correlator measures the loop delay of one carrier at a time from a feedback receiver and trims that carrier's launch time. It is one flat sky130hd block with six SRAM macros at 82.944 MHz, with forwarded lane clocks, an asynchronous feedback lane and register ring, a 145-bit through bus and full scan.
 
-![Routed layout of the third whole run before its ECO, coloured by unit](runs/layout_routed.png)
+![Routed layout of r18e after fill, coloured by unit](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. After the freeze the RTL was changed at sixteen setup paths that sign-off or placement named (runs/r15_rtl_setup_fixes.rst). The last sign-off run is still the second whole run (runs/r11_signoff_second.rst), which ends in SIGNOFF FAIL: setup at ss misses by 1.88 ns, recovery by 0.97 ns, core_clk's insertion delay by 0.23 ns at ss, and 8 routing markers, 4 DRC markers, 2 LVS shorts and 23 antenna nets remain. The third whole run (runs/r17_third_whole_run.rst) takes the changed RTL with the FB clock gates moved beside their enables, the core_clk tree in eighths and 35% of met1 reserved in global routing: the tree's repair ended at -0.02 ns on placement estimates with core_clk at 2.850 to 3.222 ns at ss, global routing ended without overflow, and detailed routing ended with no violations in 44 minutes. The ECO that follows, on sign-off's extraction, took setup at ss from -1.085 to -0.103 ns before its routing, but its routing stopped three times on reset pins without an access point and then stayed at 31,436 violations, so no layout of this run has reached the hand-off views or sign-off. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. After the freeze the RTL was changed at sixteen setup paths that sign-off or placement named (runs/r15_rtl_setup_fixes.rst). The last sign-off run is r18e (runs/r18_fourth_whole_run.rst), the fourth whole run's layout with its ECO run again, and it ends in SIGNOFF FAIL: setup at ss misses by 7.69 ns on 83 endpoints behind nets that the ECO's global routing sent round the congestion east of the core's centre, 966 pins miss the slew limit at ss, core_clk's root net is open between its trunk buffer and the first tree buffer (one LVS open), 31 clock pins miss 150 ps of slew at tt, one net breaks the antenna rule, and the final netlist's comparison with the RTL fails on registers of the units changed after the freeze. Recovery, hold, power (132 mW) and IR drop (0.36% on VDD, 0.37% on VSS, fed at the strap ends) pass. The fourth whole run removed the cause of the earlier ECO's stops (reset pins whose bar ends on a gcell line), and its ECO routed 1,522 nets to no violations. Global routing and the ECO now route the least-slack tenth of the nets first, which kept the detoured nets within 152 um of their pins in a trial; that has not yet been routed in detail. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,13 +19,13 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py`, 966f7cc |
 | Cell count | about 37,000 placed (ceiling 74,000) | 86,648 cells in sign-off's count of the synthesized netlist (89,815, buffers and ties aside); 107,233 logic cells in the final netlist, by unit in the specification's Size section | runs/r11_signoff_second.rst, 34c2780 |
 | Utilization at the floorplan | 46% | 45.96%, core 3,122.48 x 1,561.28 um, die 3,162.96 x 1,604.80 um; 58.6% when routed (sign-off figure) | `scripts/check_floorplan.py`, runs/r11_signoff_second.rst, 34c2780 |
-| Setup at ss, both modes | met | func: core_clk -1.884 ns, TNS -331.7 ns, and recovery -0.973 ns on 12 lane registers; shift: met (r11). r17 on the ECO's extraction with sign-off's rules: -1.085 ns (TNS -11.73 ns) routed, -0.103 ns after the ECO's repair, before its routing | runs/r11_signoff_second.rst, runs/r17_third_whole_run.rst |
-| Hold at ss and ff, both modes | met | met, lane output windows included (+0.077 ns worst) | runs/r11_signoff_second.rst, 34c2780 |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 3.095 to 3.731 ns, skew 0.636 ns on sign-off's maximum extraction (routed, r11); tt and ff pass; 2.850 to 3.222 ns, skew 0.371 ns for r17's tree on placement estimates | runs/r12_views_readback.rst, runs/r17_third_whole_run.rst |
-| Lane pins to txclk, ss and ff | within 300 ps | 85 ps at ss, 28 ps at ff, txclk pins within 347 ps | runs/r11/, 34c2780 |
-| Routing on met1 to met4, no violations | none | 8 router markers (6 spacing, 2 shorts), 23 antenna nets (r11); r17: 0 router violations and 194 antenna nets after detailed routing, 31,436 router violations after the ECO's routing | runs/r11_signoff_second.rst, runs/r17_third_whole_run.rst |
-| DRC and LVS | clean | 4 DRC markers (m1.2, m2.2, npc.2); LVS 2 shorts | runs/r11_signoff_second.rst, 34c2780 |
-| Static IR drop | 3% per rail | 0.04% on VDD and VSS with the supplies fed along every met5 strap (r09); sign-off now feeds them at the 114 strap ends of each rail, not yet rerun | runs/r09_signoff_first.rst, 5dff0d0 |
+| Setup at ss, both modes | met | func: core_clk -7.689 ns, 83 of 33,878 endpoints, TNS -72.81 ns, behind nets that the ECO's global routing sent round; recovery, removal and shift met (r18e). r11: -1.884 ns | runs/r18_fourth_whole_run.rst |
+| Hold at ss and ff, both modes | met | met in both modes at every corner (r18e) | runs/r18_fourth_whole_run.rst |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.473 to 3.132 ns, skew 0.660 ns at ss with the root net open (partial parasitics); tt 1.386 to 1.725 ns, skew 0.339 ns; ff 0.927 to 1.140 ns, skew 0.213 ns (own report, r18e) | runs/r18_fourth_whole_run.rst |
+| Lane pins to txclk, ss and ff | within 300 ps | 104 ps at ss, 30 ps at ff; txclk spread 410 ps at ss, 132 ps at ff (own report, r18e) | runs/r18_fourth_whole_run.rst |
+| Routing on met1 to met4, no violations | none | r18e: 0 router violations after the ECO and the antenna stage, 1 open net (core_clk_root) and 1 antenna net in sign-off | runs/r18_fourth_whole_run.rst |
+| DRC and LVS | clean | LVS: 1 open (core_clk_root) on r18e; DRC: see runs/r18_fourth_whole_run.rst; r11: 4 DRC markers, 2 LVS shorts | runs/r18_fourth_whole_run.rst, runs/r11_signoff_second.rst |
+| Static IR drop | 3% per rail | 0.36% on VDD, 0.37% on VSS, fed at the 114 strap ends of each rail; 132 mW in all, an estimate since the SRAMs' power is their Liberty's (r18e) | runs/r18_fourth_whole_run.rst |
 | Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | runs/r11_signoff_second.rst, 34c2780 |
 
 ## Using the repository
