@@ -156,6 +156,13 @@ r18e's make went on from the ECO (50 min) through the antenna stage (45 min: 272
 - rtl: the final netlist against the RTL: 209 registers' next states differ, 522 registers and 12 FB ``wmask0`` inputs have no partner, 26 undecided; all in units changed after the freeze (time base accumulate and 1PPS, scheduler, FIR accumulators, shaping MAC). ``equiv`` (the synthesized netlist) passes. Not analysed in this session.
 - power and ir pass, and their pending rows were removed: 132 mW in all; static drop 6.54 mV (0.36%) on VDD and 6.61 mV (0.37%) on VSS, with each rail fed at its 114 strap ends. The figure is plausible: 73 mA per rail over 57 met5 straps is about 1.3 mA a strap, and a 3.1 mm strap of 1.6 um met5 (about 55 ohm) fed at both ends and loaded evenly drops I R / 8, about 9 mV, before the met4 mesh shares the load. The SRAMs' power is what their Liberty states, so these are estimates.
 
-Passing: lock, design, size, bench, structure, coverage, equiv, crossings, grid, mutants (26 of 30, as before), gatesim, placement, macros, corners, exceptions, constrained, sdc, hold, and the DRC result is in the table of the README once its run ended.
+- drc: clean (5,203 s into the run); density was not checked and the SRAMs are black boxes. Its pending row was removed.
+- record: runs/signoff.csv still holds r11's figures (setup, cell area, synthesized cells, excepted endpoints, and no power figure); it is renewed by a run with ``--record``, which was not made.
+
+Passing: lock, design, size, bench, structure, coverage, equiv, crossings, grid, mutants (26 of 30, as before), gatesim, placement, macros, corners, exceptions, constrained, sdc, goals; hold at every corner. The verdict line::
+
+    SIGNOFF FAIL cleburne_sla (not signed off): 18 passed; failed: rtl, power, ir, drc, slack, record; open: routing, antenna, lvs, parasitics, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+power, ir and drc are failed only because their pending rows had nothing left under them.
 
 Own checks on r18e's final layout (``make -k own-checks``, run beside the DRC): core_clk insertion at ss 2.473 to 3.132 ns with skew 0.660 ns (FAIL against 0.6 ns; the root net is open, so its delay is from partial parasitics), at tt 1.386 to 1.725 ns (skew 0.339 ns) and at ff 0.927 to 1.140 ns (skew 0.213 ns), both PASS. Lanes: worst data-to-txclk offset 0.104 ns at ss and 0.030 ns at ff, txclk spread 0.410 and 0.132 ns, PASS.

@@ -4,7 +4,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 
 ![Routed layout of r18e after fill, coloured by unit](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. After the freeze the RTL was changed at sixteen setup paths that sign-off or placement named (runs/r15_rtl_setup_fixes.rst). The last sign-off run is r18e (runs/r18_fourth_whole_run.rst), the fourth whole run's layout with its ECO run again, and it ends in SIGNOFF FAIL: setup at ss misses by 7.69 ns on 83 endpoints behind nets that the ECO's global routing sent round the congestion east of the core's centre, 966 pins miss the slew limit at ss, core_clk's root net is open between its trunk buffer and the first tree buffer (one LVS open), 31 clock pins miss 150 ps of slew at tt, one net breaks the antenna rule, and the final netlist's comparison with the RTL fails on registers of the units changed after the freeze. Recovery, hold, power (132 mW) and IR drop (0.36% on VDD, 0.37% on VSS, fed at the strap ends) pass. The fourth whole run removed the cause of the earlier ECO's stops (reset pins whose bar ends on a gcell line), and its ECO routed 1,522 nets to no violations. Global routing and the ECO now route the least-slack tenth of the nets first, which kept the detoured nets within 152 um of their pins in a trial; that has not yet been routed in detail. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. After the freeze the RTL was changed at sixteen setup paths that sign-off or placement named (runs/r15_rtl_setup_fixes.rst). The last sign-off run is r18e (runs/r18_fourth_whole_run.rst), the fourth whole run's layout with its ECO run again, and it ends in SIGNOFF FAIL: setup at ss misses by 7.69 ns on 83 endpoints behind nets that the ECO's global routing sent round the congestion east of the core's centre, 966 pins miss the slew limit at ss, core_clk's root net is open between its trunk buffer and the first tree buffer (one LVS open), 31 clock pins miss 150 ps of slew at tt, one net breaks the antenna rule, and the final netlist's comparison with the RTL fails on registers of the units changed after the freeze. DRC is clean, and recovery, hold, power (132 mW) and IR drop (0.36% on VDD, 0.37% on VSS, fed at the strap ends) pass. The fourth whole run removed the cause of the earlier ECO's stops (reset pins whose bar ends on a gcell line), and its ECO routed 1,522 nets to no violations. Global routing and the ECO now route the least-slack tenth of the nets first, which kept the detoured nets within 152 um of their pins in a trial; that has not yet been routed in detail. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.473 to 3.132 ns, skew 0.660 ns at ss with the root net open (partial parasitics); tt 1.386 to 1.725 ns, skew 0.339 ns; ff 0.927 to 1.140 ns, skew 0.213 ns (own report, r18e) | runs/r18_fourth_whole_run.rst |
 | Lane pins to txclk, ss and ff | within 300 ps | 104 ps at ss, 30 ps at ff; txclk spread 410 ps at ss, 132 ps at ff (own report, r18e) | runs/r18_fourth_whole_run.rst |
 | Routing on met1 to met4, no violations | none | r18e: 0 router violations after the ECO and the antenna stage, 1 open net (core_clk_root) and 1 antenna net in sign-off | runs/r18_fourth_whole_run.rst |
-| DRC and LVS | clean | LVS: 1 open (core_clk_root) on r18e; DRC: see runs/r18_fourth_whole_run.rst; r11: 4 DRC markers, 2 LVS shorts | runs/r18_fourth_whole_run.rst, runs/r11_signoff_second.rst |
+| DRC and LVS | clean | DRC clean (density not checked, SRAMs as black boxes); LVS: 1 open (core_clk_root) on r18e; r11: 4 DRC markers, 2 LVS shorts | runs/r18_fourth_whole_run.rst, runs/r11_signoff_second.rst |
 | Static IR drop | 3% per rail | 0.36% on VDD, 0.37% on VSS, fed at the 114 strap ends of each rail; 132 mW in all, an estimate since the SRAMs' power is their Liberty's (r18e) | runs/r18_fourth_whole_run.rst |
 | Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | runs/r11_signoff_second.rst, 34c2780 |
 
