@@ -165,4 +165,6 @@ Passing: lock, design, size, bench, structure, coverage, equiv, crossings, grid,
 
 power, ir and drc are failed only because their pending rows had nothing left under them.
 
-Own checks on r18e's final layout (``make -k own-checks``, run beside the DRC): core_clk insertion at ss 2.473 to 3.132 ns with skew 0.660 ns (FAIL against 0.6 ns; the root net is open, so its delay is from partial parasitics), at tt 1.386 to 1.725 ns (skew 0.339 ns) and at ff 0.927 to 1.140 ns (skew 0.213 ns), both PASS. Lanes: worst data-to-txclk offset 0.104 ns at ss and 0.030 ns at ff, txclk spread 0.410 and 0.132 ns, PASS.
+Own checks on r18e's final layout (``make -k own-checks``, run beside the DRC): core_clk insertion at ss 2.473 to 3.132 ns with skew 0.660 ns (FAIL against 0.6 ns; the root net is open, so its delay is from partial parasitics), at tt 1.386 to 1.725 ns (skew 0.339 ns) and at ff 0.927 to 1.140 ns (skew 0.213 ns), both PASS. Lanes: worst data-to-txclk offset 0.104 ns at ss and 0.030 ns at ff, txclk spread 0.410 and 0.132 ns, PASS. Scan shift on the final netlist: all eight chains PASS (369 s of simulation). The four-state reset simulation PASS (its self-test failed the bad input as it must). The floorplan check on r18's detailed placement PASS (run by hand, since make skipped it after the clock report's failure).
+
+Still open after r18e: the open core_clk root net (cause not found); the ECO's detours, now routed with the least-slack nets first but not yet in a whole run; the 966 slew violations that follow them; 31 clock pins over 150 ps at tt on the ring reset synchronizer and fb_clk/ring_clk trees; one antenna net into FB1; the final netlist's comparison with the RTL; core_clk skew 0.660 ns at ss, measured on the open root's partial parasitics; runs/signoff.csv not renewed.

@@ -26,7 +26,7 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | Routing on met1 to met4, no violations | none | r18e: 0 router violations after the ECO and the antenna stage, 1 open net (core_clk_root) and 1 antenna net in sign-off | runs/r18_fourth_whole_run.rst |
 | DRC and LVS | clean | DRC clean (density not checked, SRAMs as black boxes); LVS: 1 open (core_clk_root) on r18e; r11: 4 DRC markers, 2 LVS shorts | runs/r18_fourth_whole_run.rst, runs/r11_signoff_second.rst |
 | Static IR drop | 3% per rail | 0.36% on VDD, 0.37% on VSS, fed at the 114 strap ends of each rail; 132 mW in all, an estimate since the SRAMs' power is their Liberty's (r18e) | runs/r18_fourth_whole_run.rst |
-| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | runs/r11_signoff_second.rst, 34c2780 |
+| Scan shift, eight chains | every chain shifts | all eight pass on r18e's final netlist (own check) | runs/r18_fourth_whole_run.rst |
 
 ## Using the repository
 
