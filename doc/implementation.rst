@@ -193,13 +193,13 @@ Each stage reads the database of the stage before it and writes its own, so a ru
      - reads the constraints again with the tree built, repairs slew and load, then setup at ss and hold with 0.15 ns of margin, and legalizes
    * - 5_1_grt
      - ``flow/global_route.tcl``
-     - routes globally on met1 to met4 (clocks on met3 and met4), with 50 congestion rounds and 35% of met1, 35% of met2 and 10% of met3 and met4 reserved for the detailed router, repairs setup and hold on the global routes, repairs antennas with jumpers and then diodes at a margin of 10%, then repairs slew, load, setup and hold again on the global routes' parasitics written and read back as SPEF (nets that this repair changes are estimated from placement), moves or mirrors every sdfrtp cell whose RESET_B bar ends within 0.145 um past a gcell line (below), and lists any route across an SRAM. Slew and load on the routed wires are repaired in the ECO. Placement reads 45% for met1, and with that reservation global routing overflowed at the mouth of the east gap between FB2 and FB3 (runs/r17_third_whole_run.rst)
+     - routes globally on met1 to met4 (clocks on met3 and met4), with 50 congestion rounds and 35% of met1, 35% of met2 and 10% of met3 and met4 reserved for the detailed router, repairs setup and hold on the global routes, repairs antennas with jumpers and then diodes at a margin of 10%, then repairs slew, load, setup and hold again on the global routes' parasitics written and read back as SPEF (nets that this repair changes are estimated from placement), moves or mirrors every sdfrtp cell whose RESET_B bar ends within 0.145 um past a gcell line (below), routes every net globally again with the least-slack tenth first, and lists any route across an SRAM. Slew and load on the routed wires are repaired in the ECO. Placement reads 45% for met1, and with that reservation global routing overflowed at the mouth of the east gap between FB2 and FB3 (runs/r17_third_whole_run.rst)
    * - 5_2_route
      - ``flow/detail_route.tcl``
      - routes in detail with a fixed seed and lists the antenna violations
    * - 5_3_eco
      - ``flow/eco.tcl``
-     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, clears the reset bars' ends off the gcell lines again, routes every net globally again (incremental global routing sent the changed nets round the congestion east of the core's centre, runs/r18_fourth_whole_run.rst) and routes the changed nets in detail. It extracts with sign-off's rules and puts the router's wires back after extraction, whose rewritten wires the router misread as diagonal (DRT-1010, runs/r14_eco_routing.rst). The antenna violations of its new wires are left to the next stage, since a second detailed routing in its session stops on DRT-0352
+     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, clears the reset bars' ends off the gcell lines again, routes every net globally again with the least-slack tenth first (incremental global routing, and a plain full one, sent changed nets round the congestion east of the core's centre, runs/r18_fourth_whole_run.rst) and routes the changed nets in detail. It extracts with sign-off's rules and puts the router's wires back after extraction, whose rewritten wires the router misread as diagonal (DRT-1010, runs/r14_eco_routing.rst). The antenna violations of its new wires are left to the next stage, since a second detailed routing in its session stops on DRT-0352
    * - 5_4_antenna
      - ``flow/antennas.tcl``
      - repairs the antenna violations on the routed wires and routes around the diodes, in up to two rounds of up to ten router iterations, with every placed cell locked while the diodes are legalized, since the legalizer turns mirrored cells back to their row's orientation
