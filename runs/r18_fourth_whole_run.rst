@@ -159,6 +159,33 @@ r18e's make went on from the ECO (50 min) through the antenna stage (45 min: 272
 - drc: clean (5,203 s into the run); density was not checked and the SRAMs are black boxes. Its pending row was removed.
 - record: runs/signoff.csv still holds r11's figures (setup, cell area, synthesized cells, excepted endpoints, and no power figure); it is renewed by a run with ``--record``, which was not made.
 
+.. list-table:: r18e worst slack from sign-off (ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func ss
+     - -7.689 (TNS -72.81)
+     - +0.081
+   * - func tt
+     - +0.118
+     - +0.169
+   * - func ff
+     - +0.191
+     - +0.131
+   * - shift ss
+     - +1.962
+     - +0.555
+   * - shift tt
+     - +5.473
+     - +0.256
+   * - shift ff
+     - +6.682
+     - +0.131
+
+Power by kind (sign-off, mW): internal 61.8, switching 34.4, leakage 0.09; clock 41.3, sequential 18.5, combinational 24.0, SRAMs 48.4; 132.2 in all.
+
 Passing: lock, design, size, bench, structure, coverage, equiv, crossings, grid, mutants (26 of 30, as before), gatesim, placement, macros, corners, exceptions, constrained, sdc, goals; hold at every corner. The verdict line::
 
     SIGNOFF FAIL cleburne_sla (not signed off): 18 passed; failed: rtl, power, ir, drc, slack, record; open: routing, antenna, lvs, parasitics, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
