@@ -150,7 +150,7 @@ r18e's make went on from the ECO (50 min) through the antenna stage (45 min: 272
 
 - slack: setup func ss -7.6892 ns, ``u_ring.u_port.access_q[33]`` to ``u_ring.u_port.rdata_hold[17]``, 83 of 33,878 endpoints, TNS -72.81 ns. Hold in both modes and at every corner, recovery and removal pass; shift setup passes. The recovery row of the pending list was removed, since nothing fails under it.
 - electrical: slew over 0.75 ns on 966 pins at ss, 429 at tt and 212 at ff (worst ``gain2090/A`` 7.197 ns at ss); capacitance over on 10 pins at ss and 2 at tt (worst ``_128028_/X`` 958.6 fF against 495.3 fF). These are the nets that the ECO's global routing sent round.
-- routing and lvs: one open, ``core_clk_root``: ``core_clk_trunk_0/X`` does not reach ``core_clk_tree_1/A``; parasitics: that net's parasitics are partial at every corner. The trunk buffer and the first tree buffer stood at the same places in every stage from detailed routing on; the cause was not found in this session.
+- routing and lvs: one open, ``core_clk_root``: ``core_clk_trunk_0/X`` does not reach ``core_clk_tree_1/A``; parasitics: that net's parasitics are partial at every corner. The trunk buffer and the first tree buffer stood at the same places in every stage from detailed routing on. The net's wire still reached the trunk buffer's output after the ECO (92 wire points in r18's and r18e's ECO databases, met1 at y 1,579.47 um beside the pin) and no longer did after the antenna stage (69 points, none above y 1,570 um): the antenna stage's repair or routing took that part away, and its router reported no violation. Why was not found in this session.
 - clocks: clock pin slew at tt up to 168.73 ps against 150 ps on 31 of 15,516 pins (worst ``u_ring_rst.stage_q[0]/CLK``), both modes.
 - antenna: 1 net, ``net11370`` on met4 at FB1's ``din0[13]``, ratio 8,805.73 against 7,494.56.
 - rtl: the final netlist against the RTL: 209 registers' next states differ, 522 registers and 12 FB ``wmask0`` inputs have no partner, 26 undecided; all in units changed after the freeze (time base accumulate and 1PPS, scheduler, FIR accumulators, shaping MAC). ``equiv`` (the synthesized netlist) passes. Not analysed in this session.
@@ -194,4 +194,4 @@ power, ir and drc are failed only because their pending rows had nothing left un
 
 Own checks on r18e's final layout (``make -k own-checks``, run beside the DRC): core_clk insertion at ss 2.473 to 3.132 ns with skew 0.660 ns (FAIL against 0.6 ns; the root net is open, so its delay is from partial parasitics), at tt 1.386 to 1.725 ns (skew 0.339 ns) and at ff 0.927 to 1.140 ns (skew 0.213 ns), both PASS. Lanes: worst data-to-txclk offset 0.104 ns at ss and 0.030 ns at ff, txclk spread 0.410 and 0.132 ns, PASS. Scan shift on the final netlist: all eight chains PASS (369 s of simulation). The four-state reset simulation PASS (its self-test failed the bad input as it must). The floorplan check on r18's detailed placement PASS (run by hand, since make skipped it after the clock report's failure).
 
-Still open after r18e: the open core_clk root net (cause not found); the ECO's detours, now routed with the least-slack nets first but not yet in a whole run; the 966 slew violations that follow them; 31 clock pins over 150 ps at tt on the ring reset synchronizer and fb_clk/ring_clk trees; one antenna net into FB1; the final netlist's comparison with the RTL; core_clk skew 0.660 ns at ss, measured on the open root's partial parasitics; runs/signoff.csv not renewed.
+Still open after r18e: the open core_clk root net, cut at its trunk buffer by the antenna stage (why not found); the ECO's detours, now routed with the least-slack nets first but not yet in a whole run; the 966 slew violations that follow them; 31 clock pins over 150 ps at tt on the ring reset synchronizer and fb_clk/ring_clk trees; one antenna net into FB1; the final netlist's comparison with the RTL; core_clk skew 0.660 ns at ss, measured on the open root's partial parasitics; runs/signoff.csv not renewed.
