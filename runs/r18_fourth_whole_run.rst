@@ -146,7 +146,7 @@ The slew violations that the SPEF repair removes come back once the changed nets
 r18e sign-off
 -------------
 
-r18e's make went on from the ECO (50 min) through the antenna stage (45 min: 272 nets over the rule, 665 diodes, 0 router violations after 10 iterations, 1 net left), fill and checks (1 min), the views (14 min) and ``signoff run signoff/cleburne_sla.toml`` (10:40 to about 12:10), then the project's own checks. The verdict is SIGNOFF FAIL. Checks that did not pass (figures from ``build/signoff/full``):
+r18e's make went on from the ECO (50 min) through the antenna stage (45 min: 272 nets over the rule, 665 diodes and 0 router violations in round one, 20 nets left; 83 diodes and 2,061 -> 0 violations in 5 iterations in round two; 1 net left), fill and checks (1 min), the views (14 min) and ``signoff run signoff/cleburne_sla.toml`` (10:40 to about 12:10), then the project's own checks. The verdict is SIGNOFF FAIL. Checks that did not pass (figures from ``build/signoff/full``):
 
 - slack: setup func ss -7.6892 ns, ``u_ring.u_port.access_q[33]`` to ``u_ring.u_port.rdata_hold[17]``, 83 of 33,878 endpoints, TNS -72.81 ns. Hold in both modes and at every corner, recovery and removal pass; shift setup passes. The recovery row of the pending list was removed, since nothing fails under it.
 - electrical: slew over 0.75 ns on 966 pins at ss, 429 at tt and 212 at ff (worst ``gain2090/A`` 7.197 ns at ss); capacitance over on 10 pins at ss and 2 at tt (worst ``_128028_/X`` 958.6 fF against 495.3 fF). These are the nets that the ECO's global routing sent round.
