@@ -153,6 +153,24 @@ route_again -or_seed 1 -droute_end_iter $eco_route_end_iteration \
 check_antennas -report_file $::env(REPORTS)/5_3_antennas.rpt
 
 extract_corners 5_3_eco_after
+
+# Route the open nets once more. In r18 and r18e this routing took away the core_clk root's
+# met4 trunk and left its vias, with no violation reported. Their guides are still held.
+set open [open_nets]
+if {[llength $open]} {
+    foreach net $open {
+        puts "eco: [$net getName] is open, routed again"
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[catch {
+        route_again -or_seed 1 -droute_end_iter $eco_route_end_iteration \
+            -output_drc $::env(REPORTS)/5_3_eco_open_drc.rpt -verbose 1
+    } message]} {
+        puts "eco: routing the open nets again failed: $message"
+    }
+    extract_corners 5_3_eco_after
+    puts "eco: [llength [open_nets]] nets open after routing them again"
+}
 report_corners after
 
 write_db $::env(OUTPUT_DB)

@@ -19,3 +19,25 @@ proc route_again {args} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 }
+
+# Nets whose extracted parasitics reach only some of their pins, that is, open wires.
+# Read after extraction.
+proc open_nets {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set nets {}
+    set partial 0
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set partial 1
+        } elseif {[string match Found* $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} { error "open_nets: no pin $name" }
+            lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        }
+    }
+    return $nets
+}
