@@ -20,21 +20,60 @@ proc count_pin_tips {insts} {
     return $count
 }
 
-# repair_antennas legalizes the whole layout for its diodes, and the legalizer turns every
-# cell that clear_pin_tips mirrored back to its row's orientation, under its wires. All
-# placed cells are therefore locked while it runs.
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    set locked {}
+# Note each cell's place and orientation, so that the cells that the diodes' legalization
+# moves can be told apart
+proc cell_places {} {
+    global block
+    set places [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+# Cells on a clock net: registers, clock gates and the trees' buffers
+set clocked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend clocked $inst
+            break
         }
     }
+}
+
+# repair_antennas legalizes the whole layout for its diodes. With every placed cell locked
+# (r19), 11 of 321 diodes found no site and the stage stopped on DPL-0036. Only the cells
+# on clock nets are locked now, which keeps the registers that clear_pin_tips mirrored and
+# the trees' wires (the ECO's routing of the core_clk root left it open in r18). The wires
+# of every net on a moved cell are taken up, so that the routing below reaches the pins
+# where they now are.
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    set before [cell_places]
+    foreach inst $clocked { $inst setPlacementStatus LOCKED }
     repair_antennas -ratio_margin 10
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    foreach inst $clocked { $inst setPlacementStatus PLACED }
+    clear_pin_tips [$block getInsts]
+    check_placement -verbose
+    set nets [dict create]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[dict get $before $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            dict set nets [$net getName] $net
+        }
     }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "antennas: round $round, $moved cells moved, [dict size $nets] nets routed again"
     if {[count_pin_tips [$block getInsts]] > 0} {
         puts "antennas: a reset bar ends on a gcell line, its routing may stop on DRT-1231"
     }
