@@ -53,8 +53,39 @@ foreach inst [$block getInsts] {
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     set before [cell_places]
     foreach inst $clocked { $inst setPlacementStatus LOCKED }
-    repair_antennas -ratio_margin 10
+    set failed [catch { repair_antennas -ratio_margin 10 } message]
     foreach inst $clocked { $inst setPlacementStatus PLACED }
+
+    # In r19 the legalizer found no site within its reach for 11 diodes of one net, and
+    # repair_antennas stopped before it routed the diodes' nets. Place the new diodes with
+    # a longer reach, every other cell held, and route every net globally again.
+    if {$failed} {
+        if {![string match *DPL-0036* $message]} { error $message }
+        puts "antennas: $message; the new diodes are placed with a longer reach"
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement -max_displacement {2000 400}
+        foreach inst $held { $inst setPlacementStatus PLACED }
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        foreach {layer adjustment} [dict replace $route_adjustments met1 0.35] {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+            -critical_nets_percentage $route_critical_nets
+    }
     clear_pin_tips [$block getInsts]
     check_placement -verbose
     set nets [dict create]
