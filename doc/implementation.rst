@@ -103,12 +103,12 @@ core_clk enters at the centre of the north edge. One clkbuf_16 just inside the c
 
 The tree is built by the project's own script in the stage after detailed placement, in this order:
 
-1. Each clock gate is cloned, one gate for each group of up to 24 nearby flip-flops within 180 um (half perimeter), found by halving the group along its longer side. A clkbuf_16 leaf buffer beside each gate drives its group. A clock gate cannot drive more than a few flip-flops within the clock-pin slew limit of 150 ps at tt, and a gate left whole needs a tree of its own below it, which put its flip-flops up to 1.4 ns behind the ungated ones at ss.
+1. Each clock gate is cloned, one gate for each group of up to 24 nearby flip-flops within 150 um (half perimeter), found by halving the group along its longer side. A clkbuf_16 leaf buffer beside each gate drives its group. A clock gate cannot drive more than a few flip-flops within the clock-pin slew limit of 150 ps at tt, and a gate left whole needs a tree of its own below it, which put its flip-flops up to 1.4 ns behind the ungated ones at ss. Groups within 180 um left a gate's leaf of 23 flip-flops at 161 ps (r18e).
 2. The ungated flip-flops are grouped the same way, each group with a clkbuf_16 leaf buffer and a clkbuf_2 pass buffer in front of it, which stands for a gate's delay. Each lane's nine output flip-flops form a group of their own, and each SRAM clock pin gets a clkbuf_4 with a pass buffer, just outside the macro.
 3. One clkbuf_16 is placed just inside the core below the core_clk pin, in the gap between CR_REF and CR_FB, and held there. It drives the trunk wire to the centre of the core.
 4. The levels from the centre down to the gates and pass buffers are built top down (``clock_tree_levels`` in ``flow/settings.tcl``). Each level splits its pins into groups of equal count, so that the buffers of one level carry like loads, and places the next level's buffers at the groups' median points. Eight buffers side by side at the centre drive one eighth of the pins each, and each eighth has eight buffers side by side at its median, one for each sixty-fourth. A buffer at the last level drives at most six gates or pass buffers. The tree first split in halves and then quarters, and a half's buffer stood at the half's median, so the quarters beside the centre were reached out to that median and back, up to 2 mm of wire through four loaded levels of 0.5 to 0.62 ns each at ss. Eight parts at the centre take one level and the doubling back away, which took the latest pin at ss from 3.471 to 3.140 ns on placement estimates (r16's placement).
 5. Every gate or pass buffer whose flip-flops lead the 90th percentile of arrivals at ss gets a chain of clkbuf_4 cells in front of it, one for each 0.25 ns of lead.
-6. The trunk nets get a non-default rule of double width and spacing. fb_clk and ring_clk get small trees from the tree builder, in clusters of at most 12 flip-flops within 50 um, and the inverters that synthesis puts in front of falling-edge flip-flops are resized to clkinv_4.
+6. The trunk nets get a non-default rule of double width and spacing. fb_clk and ring_clk get small trees from the tree builder, in clusters of at most 12 flip-flops within 50 um. A net of those trees whose loads span more than 500 um (half perimeter) is split into such clusters, each behind its own clkbuf_8: the tree builder once gave the ring reset synchronizer at the north edge and ring line flip-flops 690 um below it one leaf, at 168.7 ps (runs/r19_fifth_whole_run.rst). The inverters that synthesis puts in front of falling-edge flip-flops are resized to clkinv_4.
 
 The released core reset, behind its synchronizer and test bypass, reaches 9,173 reset pins. After placement it is rebuilt as a buffer tree of the same shape: a buf_8 leaf for each group of up to 24 pins within 180 um, and buf_16 levels from a root buffer at the synchronizer through the core's centre. The buffering by gain that it replaces ran in chains of up to 14 buffers to the lanes and missed recovery at ss by 0.97 ns in the second whole run.
 
@@ -193,16 +193,16 @@ Each stage reads the database of the stage before it and writes its own, so a ru
      - reads the constraints again with the tree built, repairs slew and load, then setup at ss and hold with 0.15 ns of margin, and legalizes
    * - 5_1_grt
      - ``flow/global_route.tcl``
-     - routes globally on met1 to met4 (clocks on met3 and met4), with 50 congestion rounds and 35% of met1, 35% of met2 and 10% of met3 and met4 reserved for the detailed router, repairs setup and hold on the global routes, repairs antennas with jumpers and then diodes at a margin of 10%, then repairs slew, load, setup and hold again on the global routes' parasitics written and read back as SPEF (nets that this repair changes are estimated from placement), moves or mirrors every sdfrtp cell whose RESET_B bar ends within 0.145 um past a gcell line (below), routes every net globally again with the least-slack tenth first, and lists any route across an SRAM. Slew and load on the routed wires are repaired in the ECO. Placement reads 45% for met1, and with that reservation global routing overflowed at the mouth of the east gap between FB2 and FB3 (runs/r17_third_whole_run.rst)
+     - routes globally on met1 to met4 (clocks on met3 and met4), with 50 congestion rounds and 35% of met1, 35% of met2 and 10% of met3 and met4 reserved for the detailed router, repairs setup and hold on the global routes, then repairs slew, load, setup and hold again on the global routes' parasitics written and read back as SPEF (nets that this repair changes are estimated from placement), moves or mirrors every sdfrtp cell whose RESET_B bar ends within 0.145 um past a gcell line (below), routes every net globally again with the least-slack tenth first, repairs antennas on those final routes with jumpers and then diodes at a margin of 10% (placed cells locked), and lists any route across an SRAM. Repaired before the last routing, the antennas lost their jumpers and the routes moved off the diodes (663 nets over the rule after r19's detailed routing, runs/r19_fifth_whole_run.rst). Slew and load on the routed wires are repaired in the ECO. Placement reads 45% for met1, and with that reservation global routing overflowed at the mouth of the east gap between FB2 and FB3 (runs/r17_third_whole_run.rst)
    * - 5_2_route
      - ``flow/detail_route.tcl``
      - routes in detail with a fixed seed and lists the antenna violations
    * - 5_3_eco
      - ``flow/eco.tcl``
-     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, clears the reset bars' ends off the gcell lines again, routes every net globally again with the least-slack tenth first (incremental global routing, and a plain full one, sent changed nets round the congestion east of the core's centre, runs/r18_fourth_whole_run.rst) and routes the changed nets in detail. It extracts with sign-off's rules and puts the router's wires back after extraction, whose rewritten wires the router misread as diagonal (DRT-1010, runs/r14_eco_routing.rst). The antenna violations of its new wires are left to the next stage, since a second detailed routing in its session stops on DRT-0352
+     - extracts the routed wires, repairs slew, load, setup and hold on them, legalizes only the new and resized cells, clears the reset bars' ends off the gcell lines again, routes every net globally again with the least-slack tenth first (incremental global routing, and a plain full one, sent changed nets round the congestion east of the core's centre, runs/r18_fourth_whole_run.rst) and routes the changed nets in detail. A net that the extraction annotates only in part is open: its wire is taken up and routed once more (the ECO's routing cut the core_clk root's trunk in r18). It extracts with sign-off's rules and puts the router's wires back after extraction, whose rewritten wires the router misread as diagonal (DRT-1010, runs/r14_eco_routing.rst). The antenna violations of its new wires are left to the next stage, since a second detailed routing in its session stops on DRT-0352
    * - 5_4_antenna
      - ``flow/antennas.tcl``
-     - repairs the antenna violations on the routed wires and routes around the diodes, in up to two rounds of up to ten router iterations, with every placed cell locked while the diodes are legalized, since the legalizer turns mirrored cells back to their row's orientation
+     - repairs the antenna violations on the routed wires and routes around the diodes, in up to three rounds of up to ten router iterations. The cells on clock nets are locked while the diodes are legalized, since the legalizer turns mirrored registers back to their row's orientation; the wires of nets on any other cell that it moves are taken up. A diode that finds no site within the legalizer's reach is placed with a longer one, and every net is then routed globally again (runs/r19_fifth_whole_run.rst)
    * - 6_final
      - ``flow/final.tcl``
      - fills the rows and checks the supplies, antennas and routing

@@ -206,3 +206,23 @@ One row for each run that decided something. Setup and hold are at ss and ff wit
      - see the record
      -
      - r18_fourth_whole_run.rst
+   * - r19
+     - 86e9f83, ECO on 850dd2c, antenna stage on b9b431b
+     - whole run (make signoff) from an empty build folder; sign-off and own checks
+     - -0.755 before the ECO, -1.863 after it (sign-off, func ss)
+     - -8.81; see the record
+     - met
+     - 0
+     - see the record
+     -
+     - r19_fifth_whole_run.rst
+   * - r20
+     - the scheduler's select fix, split ring and feedback leaves, antennas repaired after the full global routing (8906d38)
+     - global routing, judged there; the whole run went on into detailed routing
+     - -0.80 before repair, -0.91 after (held estimate)
+     - -21.86; -10.77
+     - +0.13
+     - 0
+     - not reached
+     -
+     - r19_fifth_whole_run.rst

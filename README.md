@@ -2,9 +2,9 @@
 
 cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site exciter. It holds voice frames that carry 64-bit GPS launch times for up to 800 ms, shapes each frame's dibits at its launch time into C4FM or CQPSK complex baseband for eight carriers, and sends each carrier to the digital upconverter on its own DDR lane at 20.736 Msps. A correlator measures the loop delay of one carrier at a time from a feedback receiver and trims that carrier's launch time. It is one flat sky130hd block with six SRAM macros at 82.944 MHz, with forwarded lane clocks, an asynchronous feedback lane and register ring, a 145-bit through bus and full scan.
 
-![Routed layout of r18e after fill, coloured by unit](runs/layout_routed.png)
+![Routed layout of r19 after fill, coloured by unit](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.3% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. After the freeze the RTL was changed at sixteen setup paths that sign-off or placement named (runs/r15_rtl_setup_fixes.rst). The last sign-off run is r18e (runs/r18_fourth_whole_run.rst), the fourth whole run's layout with its ECO run again, and it ends in SIGNOFF FAIL: setup at ss misses by 7.69 ns on 83 endpoints behind nets that the ECO's global routing sent round the congestion east of the core's centre, 966 pins miss the slew limit at ss, core_clk's root net is open between its trunk buffer and the first tree buffer (one LVS open), 31 clock pins miss 150 ps of slew at tt, one net breaks the antenna rule, and the final netlist's comparison with the RTL fails on registers of the units changed after the freeze. DRC is clean, and recovery, hold, power (132 mW) and IR drop (0.36% on VDD, 0.37% on VSS, fed at the strap ends) pass. The fourth whole run removed the cause of the earlier ECO's stops (reset pins whose bar ends on a gcell line), and its ECO routed 1,522 nets to no violations. Global routing and the ECO now route the least-slack tenth of the nets first, which kept the detoured nets within 152 um of their pins in a trial; that has not yet been routed in detail. The open items are in `signoff/pending`.
+**Status: not signed off.** The RTL, its reference model and testbench pass, with 26 of 30 mutants caught (the bar) and 98.4% of lines and 97.4% of branches covered. The RTL was frozen at commit 0682aa4, and with it the outline: die 3,162.96 x 1,604.80 um, core 3,122.48 x 1,561.28 um. After the freeze the RTL was changed at sixteen setup paths that sign-off or placement named (runs/r15_rtl_setup_fixes.rst), and the scheduler's ALU selects were changed once more so that the final netlist compares with the RTL (runs/r19_fifth_whole_run.rst). The last sign-off run is r19 (runs/r19_fifth_whole_run.rst), the fifth whole run, and it ends in SIGNOFF FAIL: setup at ss misses by 1.86 ns on 64 endpoints (the ring port's read, the correlator's Horner coefficient and the admission's compare of SRAM read data), 1,384 pins miss the slew limit at ss, core_clk's skew at ss is 0.671 ns against 0.6 ns, 31 clock pins miss 150 ps of slew at tt, seven nets break the antenna rule, and the final netlist's comparison with the RTL fails on the scheduler, whose fix came after r19's synthesis. Routing, LVS and DRC are clean, and hold, recovery, removal, power (132 mW) and IR drop (0.36% on VDD, 0.37% on VSS, fed at the strap ends) pass. r19's ECO found -0.755 ns at ss on the routed wires before its repair (r18: -3.353 ns), but its own routing took setup to -1.87 ns again. The next run (r20) carries the scheduler fix, split ring tree leaves and antenna repair on the final global routes; it was judged at global routing and has not reached sign-off. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,14 +19,14 @@ cleburne-sla is the launch-time alignment transmitter of a P25 simulcast site ex
 | Correlator, model, 10,000 captures | within 250 ns (plan) | 118.8 ns worst, 5 to 20% rejected | `model/corr_montecarlo.py`, 966f7cc |
 | Cell count | about 37,000 placed (ceiling 74,000) | 86,648 cells in sign-off's count of the synthesized netlist (89,815, buffers and ties aside); 107,233 logic cells in the final netlist, by unit in the specification's Size section | runs/r11_signoff_second.rst, 34c2780 |
 | Utilization at the floorplan | 46% | 45.96%, core 3,122.48 x 1,561.28 um, die 3,162.96 x 1,604.80 um; 58.6% when routed (sign-off figure) | `scripts/check_floorplan.py`, runs/r11_signoff_second.rst, 34c2780 |
-| Setup at ss, both modes | met | func: core_clk -7.689 ns, 83 of 33,878 endpoints, TNS -72.81 ns, behind nets that the ECO's global routing sent round; recovery, removal and shift met (r18e). r11: -1.884 ns | runs/r18_fourth_whole_run.rst |
-| Hold at ss and ff, both modes | met | met in both modes at every corner (r18e) | runs/r18_fourth_whole_run.rst |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.473 to 3.132 ns, skew 0.660 ns at ss with the root net open (partial parasitics); tt 1.386 to 1.725 ns, skew 0.339 ns; ff 0.927 to 1.140 ns, skew 0.213 ns (own report, r18e) | runs/r18_fourth_whole_run.rst |
-| Lane pins to txclk, ss and ff | within 300 ps | 104 ps at ss, 30 ps at ff; txclk spread 410 ps at ss, 132 ps at ff (own report, r18e) | runs/r18_fourth_whole_run.rst |
-| Routing on met1 to met4, no violations | none | r18e: 0 router violations after the ECO and the antenna stage, 1 open net (core_clk_root) and 1 antenna net in sign-off | runs/r18_fourth_whole_run.rst |
-| DRC and LVS | clean | DRC clean (density not checked, SRAMs as black boxes); LVS: 1 open (core_clk_root) on r18e; r11: 4 DRC markers, 2 LVS shorts | runs/r18_fourth_whole_run.rst, runs/r11_signoff_second.rst |
-| Static IR drop | 3% per rail | 0.36% on VDD, 0.37% on VSS, fed at the 114 strap ends of each rail; 132 mW in all, an estimate since the SRAMs' power is their Liberty's (r18e) | runs/r18_fourth_whole_run.rst |
-| Scan shift, eight chains | every chain shifts | all eight pass on r18e's final netlist (own check) | runs/r18_fourth_whole_run.rst |
+| Setup at ss, both modes | met | func: core_clk -1.863 ns, 64 of 33,878 endpoints, TNS -24.53 ns; tt and ff, shift, recovery and removal met (r19). r18e: -7.689 ns | runs/r19_fifth_whole_run.rst |
+| Hold at ss and ff, both modes | met | met in both modes at every corner, worst +0.080 ns (func ss, r19) | runs/r19_fifth_whole_run.rst |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.755 to 3.427 ns, skew 0.671 ns at ss (FAIL); tt 1.549 to 1.907 ns, skew 0.358 ns; ff 1.029 to 1.250 ns, skew 0.220 ns (own report, r19) | runs/r19_fifth_whole_run.rst |
+| Lane pins to txclk, ss and ff | within 300 ps | 104 ps at ss, 29 ps at ff; txclk spread 456 ps at ss, 146 ps at ff (own report, r19) | runs/r19_fifth_whole_run.rst |
+| Routing on met1 to met4, no violations | none | r19: 0 router violations after the ECO and the antenna stage; sign-off's routing check: 0 opens, 0 shorts, 0 rule violations; 7 antenna nets | runs/r19_fifth_whole_run.rst |
+| DRC and LVS | clean | r19: DRC clean (236 rules; density not checked, SRAMs as black boxes); LVS clean (0 opens, 0 shorts) | runs/r19_fifth_whole_run.rst |
+| Static IR drop | 3% per rail | 0.36% on VDD, 0.37% on VSS, fed at the 114 strap ends of each rail; 132 mW in all, an estimate since the SRAMs' power is their Liberty's (r19) | runs/r19_fifth_whole_run.rst |
+| Scan shift, eight chains | every chain shifts | all eight pass on r19's final netlist (own check) | runs/r19_fifth_whole_run.rst |
 
 ## Using the repository
 
