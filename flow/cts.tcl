@@ -439,6 +439,40 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none
+
+# Split the trees' nets whose loads spread wide. The tree builder gave the ring reset
+# synchronizer at the top edge and ring line registers 690 um below it one leaf (r18e:
+# 168.7 ps at tt on its clock pins, 815 um of wire). Each group of nearby loads gets its
+# own buffer, one stage more than the rest of its tree.
+set split_master [[ord::get_db] findMaster $clock_split_buffer]
+foreach name $tree_nets {
+    set nets [list [$block findNet $name]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $clock_buffers} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 2} continue
+        set xs [lsort -integer [lmap pin $loads { lindex [$pin getAvgXY] 1 }]]
+        set ys [lsort -integer [lmap pin $loads { lindex [$pin getAvgXY] 2 }]]
+        if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= [microns $clock_split_span]} continue
+        set groups [split_pins $loads $clock_cluster_size [microns $clock_cluster_diameter]]
+        set index 0
+        foreach group $groups {
+            lassign [pins_median $group] x y
+            drive_pins $split_master [plain_name [$net getName]]_split_[incr index] $net $group $x $y
+        }
+        puts "cts: [$net getName] split into [llength $groups] groups"
+    }
+}
 repair_clock_nets
 
 # Give the trunk double width and spacing

@@ -38,8 +38,9 @@ set core_chains 6
 set scan_chains 8
 
 # Clock trees
+# A gate clone's leaf with 23 registers over 180 um read 161 ps at tt on r18e, against 150
 set gate_cluster_size 24
-set gate_cluster_span 180.0
+set gate_cluster_span 150.0
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_buffer_spacing 1000.0
 set trunk_top_inset 5.0
@@ -61,6 +62,11 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 12
 set clock_cluster_diameter 50
+# Feedback and ring tree nets whose loads span more than this (half perimeter, um) are split.
+# On r18e's routed trees the worst clock-pin slew at tt rose about 0.2 ps per um of span,
+# and the nets over 150 ps spanned 584 and 770 um.
+set clock_split_span 500.0
+set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set min_clock_layer met3
 
 # Timing repair
