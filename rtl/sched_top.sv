@@ -70,13 +70,13 @@ module sched_top
     localparam int A_TIME_LOW  = 12;
     localparam int A_TIME_HIGH = 13;
 
+    // Steps 9, 20 and 21 select their B operand with the step's A select, not
+    // with a flip-flop of its own. Flat synthesis merges equal flip-flops, and
+    // the comparison of the netlist with the RTL cannot pair merged selects.
     localparam int B_ADJ       = 0;
     localparam int B_W_LOW     = 1;
-    localparam int B_ADJ_SIGN  = 2;
-    localparam int B_W_HIGH    = 3;
-    localparam int B_SPAN_LOW  = 4;
-    localparam int B_SPAN_HIGH = 5;
-    localparam int B_GROUP     = 6;
+    localparam int B_W_HIGH    = 2;
+    localparam int B_GROUP     = 3;
 
     logic [4:0]       step_q;
     logic [4:0]       step_next;
@@ -84,7 +84,7 @@ module sched_top
     logic [7:0]       offset_pick_q;
     logic [7:0]       trim_pick_q;
     logic [13:0]      a_pick_q;
-    logic [6:0]       b_pick_q;
+    logic [3:0]       b_pick_q;
     logic             sub_q;
     logic             chain_q;
     logic             active_q;
@@ -173,10 +173,10 @@ module sched_top
 
     assign alu_b = ({32{b_pick_q[B_ADJ]}} & adj0)
                  | ({32{b_pick_q[B_W_LOW]}} & w_low_q)
-                 | ({32{b_pick_q[B_ADJ_SIGN]}} & {32{adj0[31]}})
+                 | ({32{a_pick_q[A_TS_HIGH]}} & {32{adj0[31]}})
                  | ({32{b_pick_q[B_W_HIGH]}} & w_high_q)
-                 | ({32{b_pick_q[B_SPAN_LOW]}} & {tick_span[30:0], 1'b0})
-                 | ({32{b_pick_q[B_SPAN_HIGH]}} & {31'd0, tick_span[31]})
+                 | ({32{a_pick_q[A_TIME_LOW]}} & {tick_span[30:0], 1'b0})
+                 | ({32{a_pick_q[A_TIME_HIGH]}} & {31'd0, tick_span[31]})
                  | ({32{b_pick_q[B_GROUP]}} & GROUP_DELAY);
 
     assign alu_sub   = sub_q;
@@ -299,9 +299,8 @@ module sched_top
                     b_pick_q[B_ADJ]    <= 1'b1;
                 end
                 5'd9: begin
-                    a_pick_q[A_TS_HIGH]  <= 1'b1;
-                    b_pick_q[B_ADJ_SIGN] <= 1'b1;
-                    chain_q              <= 1'b1;
+                    a_pick_q[A_TS_HIGH] <= 1'b1;
+                    chain_q             <= 1'b1;
                 end
                 // d = base + G - ts - adj
                 5'd10: begin
@@ -346,11 +345,9 @@ module sched_top
                 // predicted time of the tick after next, tick_time + 2 * span + G
                 5'd20: begin
                     a_pick_q[A_TIME_LOW] <= 1'b1;
-                    b_pick_q[B_SPAN_LOW] <= 1'b1;
                 end
                 5'd21: begin
                     a_pick_q[A_TIME_HIGH] <= 1'b1;
-                    b_pick_q[B_SPAN_HIGH] <= 1'b1;
                     chain_q               <= 1'b1;
                 end
                 5'd22: begin
