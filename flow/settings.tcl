@@ -90,4 +90,5 @@ set route_congestion_iterations 50
 set route_critical_nets 10
 set sram_route_inset 14.0
 set route_end_iteration 30
-set antenna_rounds 2
+# r18e: 272 nets over the rule after the ECO, 20 after the first round, 1 after the second
+set antenna_rounds 3
