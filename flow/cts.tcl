@@ -454,8 +454,10 @@ foreach name $tree_nets {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in $clock_buffers} {
-                lappend nets [[$inst findITerm X] getNet]
+            set output [$inst findITerm X]
+            # A tree buffer passes on; a dummy load (no output net) counts as a load
+            if {[[$inst getMaster] getName] in $clock_buffers && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
             } else {
                 lappend loads $iterm
             }
