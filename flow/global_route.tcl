@@ -97,6 +97,23 @@ check_placement -verbose
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt -critical_nets_percentage $route_critical_nets
 
+# Repair the antennas of the new routes. The full routing drops the jumpers of the first
+# repair and moves wires away from its diodes: r19's detailed routing had 663 nets over the
+# rule, against 240 in r18, whose changed nets alone were routed again. Placed cells are
+# locked, so that the diodes' legalization does not turn mirrored cells back.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 # Report the routes that cross an SRAM. The SRAMs obstruct met1 to met3 almost edge to
 # edge, so such a route ends as shorts on the macro's inner metal. The inset of two gcells
 # keeps pin access at the edges out of the count.
