@@ -56,17 +56,7 @@ legalize_new_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
 check_placement -verbose
 
-# Repair antennas on the global routes, jumpers to a higher layer first and diodes for the
-# rest. Most violations are long nets into one flip-flop input, whose ratio one diode does
-# not bring under the rule, so each took up to 66 diodes (r11). A margin of 50% inserted
-# 13,107 diodes (r13) and one of 30% 10,814 with 23 nets still failing (r11), so the
-# margin only covers the global routes' estimate, and the antenna stage after the ECO
-# repairs what the routed wires still break.
-set antenna_ratio_margin 10
-repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
-check_placement -verbose
-
-# Repair slew and load on the global routes, diodes included. In r17 the ECO found 952
+# Repair slew and load on the global routes. In r17 the ECO found 952
 # slew violations on the extracted wires, 338 of them at diode pins, up to 5.95 ns against
 # 0.75. Placement estimates miss most of them (62 found in r18's first try, 829 left on the
 # global routes), and repair on the global routes' own estimate took over an hour (r16) or
@@ -97,10 +87,21 @@ check_placement -verbose
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt -critical_nets_percentage $route_critical_nets
 
-# Repair the antennas of the new routes. The full routing drops the jumpers of the first
-# repair and moves wires away from its diodes: r19's detailed routing had 663 nets over the
-# rule, against 240 in r18, whose changed nets alone were routed again. Placed cells are
-# locked, so that the diodes' legalization does not turn mirrored cells back.
+# Repair antennas on the global routes, jumpers to a higher layer first and diodes for the
+# rest. Most violations are long nets into one flip-flop input, whose ratio one diode does
+# not bring under the rule, so each took up to 66 diodes (r11). A margin of 50% inserted
+# 13,107 diodes (r13) and one of 30% 10,814 with 23 nets still failing (r11), so the
+# margin only covers the global routes' estimate, and the antenna stage after the ECO
+# repairs what the routed wires still break.
+set antenna_ratio_margin 10
+#
+# The repair runs on the final routes. Run before the full routing, as up to r19, it lost
+# its jumpers and the routes moved off its diodes: r19's detailed routing had 663 nets over
+# the rule, against 240 in r18, whose changed nets alone were routed again, and a second
+# repair after the full routing added 1,798 diodes to the first 4,653 (r20's trial,
+# setup at ss -1.45 ns against -1.00 ns). Placed cells are locked, so that the diodes'
+# legalization does not turn mirrored cells back. Slew on the diodes' nets is left to the
+# ECO, which repairs it on the extracted wires.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
