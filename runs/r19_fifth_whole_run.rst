@@ -1,7 +1,7 @@
 r19: the fifth whole run, the core_clk root's open, and the comparison with the RTL
 ===================================================================================
 
-r19 is the fifth whole run (``make signoff NUM_CORES=8``, detailed routing, the ECO and the antenna stage on 11 threads) from an empty build folder, started at 12:50 on 86e9f83, the first with global routing and the ECO routing the least-slack tenth of the nets first (065cd1b). The ECO's script changed (850dd2c, below) while the run was in global routing, before the ECO began; the stages up to detailed routing have the same inputs on both commits, so r19 is a run of 850dd2c.
+r19 is the fifth whole run (``make signoff NUM_CORES=8``, detailed routing, the ECO and the antenna stage on 11 threads) from an empty build folder, started at 12:50 on 86e9f83, the first with global routing and the ECO routing the least-slack tenth of the nets first (065cd1b). The ECO's script changed (850dd2c, below) while the run was in global routing, before the ECO began, and the antenna stage ran on b9b431b after two stops at its start (below); the stages up to detailed routing have the same inputs on all three commits.
 
 The core_clk root's open
 ------------------------
