@@ -215,4 +215,4 @@ r20 is ``make -C flow .../5_1_grt.odb NUM_CORES=8`` from an empty build folder (
      - -0.91, -10.77
      - 4,288, 447 jumpers
 
-On r20's placement the tree stage split one ring net (4 groups) and balanced core_clk at 2.853 to 3.260 ns at ss (skew 0.408 ns) on placement estimates. The run then went on with the whole ``make signoff`` in a worktree whose flow inputs equal this commit's, and resumed at detailed routing: 90,281 -> 0 violations in 9 iterations (77 min beside r19's sign-off), 8.53 m of wire and 199 nets over the antenna rule (r19: 663). Its ECO was cut off by a stop meant for r19's make and started again with the same command; it had not ended when this record was written.
+On r20's placement the tree stage split one ring net (4 groups) and balanced core_clk at 2.853 to 3.260 ns at ss (skew 0.408 ns) on placement estimates. The run then went on with the whole ``make signoff`` in a worktree whose flow inputs equal this commit's, and resumed at detailed routing: 90,281 -> 0 violations in 9 iterations (77 min beside r19's sign-off), 8.53 m of wire and 199 nets over the antenna rule (r19: 663). Its ECO was cut off by a stop meant for r19's make and started again with the same command. On sign-off's extraction of its detailed routing the ECO read setup at ss -0.558 ns (TNS -1.80 ns; r19: -0.755 ns, TNS -8.81 ns) and hold +0.126 ns at ff, and after its repair routed 1,868 nets again (r19: 2,208); it had not ended when this record was written.
